@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had no part in it
+and had only the requirements and the plan. Each row gives the failing case
+that was shown, its severity, the fix now in the specification, and the test or
+run that covers it. A second reading of the plan, also against the
+requirements alone, added the rows marked S. Bench runs are named by their
+plusargs (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR1
+     - Two fit multipliers halve throughput. A 16-sample burst takes 32
+       cycles, and the loop overwrites the moments while a fit is in its
+       second cycle. Choosing the count by cell total picks 2 above about
+       32,000 cells.
+     - high
+     - Built and signed off with 4. The setting 2 is kept, with the
+       sequencer issuing every other cycle, and has its own unit testbench.
+     - ``test=workload`` (burst figure), unit bench of the fit with 2
+       multipliers
+   * - DR2
+     - An output FIFO as deep as the pipeline leaves a bubble, because the
+       first credit returns a cycle late (12 samples in 13 cycles).
+     - high
+     - FIFO depth is the pipeline length plus the credit return latency plus
+       the output register.
+     - ``test=workload``, assertion that ``out_valid`` never drops inside a
+       burst while ``out_ready`` is high
+   * - DR3
+     - Channel state in SRAM survives reset. From all-ones contents channel 0
+       reads R = 31 and emits sample 0 at d = 0 from garbage moments.
+     - high
+     - The first frame after a core reset ignores every stored word and
+       starts each channel from R = 0, A = 15.
+     - gate simulation from random and all-ones starts, ``test=reset_core``
+   * - DR4
+     - The moment loop misses one cycle in carry-propagate form (7.35 ns of
+       derated logic against 7.1 ns), and the burst-start load came from
+       capture flops up to 1.2 mm away.
+     - high
+     - Carry-save loop, load register beside the loop filled a cycle early
+       with the R flags registered, resolve stage outside the loop.
+     - placed timing and the loop slack report (runs/)
+   * - DR5
+     - Carry-save pairs held at their moment's own width are sign-extended
+       wrongly (M0 = -3 as 21-bit sum and carry feeds M1' as +2,097,149).
+     - medium
+     - Every sum and carry is held at 31 bits, cut to 21, 24 and 28 bits only
+       after the resolve stage.
+     - ``test=workload`` with full-scale random samples against the model
+   * - DR6
+     - Close strobes send samples out of tick order (99, 102, 103, 100, 101,
+       104).
+     - high
+     - Every blanked sample is emitted when it enters, with all earlier
+       samples not yet emitted, and A = 15 after each blanked entry.
+     - ``test=blank_close``, per-channel order assertion
+   * - DR7
+     - A core reset cleared the stimulus pipeline and cut a pattern in flight.
+     - high
+     - The stimulus pipeline has no reset.
+     - ``test=reset_core``, ``test=stim``
+   * - DR8
+     - The throughput figure was undefined, since a back-to-back stream gives
+       a frame period of about 4,930 cycles.
+     - medium
+     - The figure is defined per burst on the workload run without blanking,
+       and the frame period is stated.
+     - ``test=workload``
+   * - DR9
+     - A frame slot taken as frame mod 3 of the 16-bit tick index is wrong at
+       the wrap, because 4,096 frames are not a multiple of three.
+     - medium
+     - Writer and loop keep their own slot counters running 0, 1, 2.
+     - unit bench of the ring writer past 65,536 ticks
+   * - DR10
+     - Zero samples from a framing error were fitted as data, and a 65th beat
+       shifted channels by one group.
+     - medium
+     - Zero-filled samples are blanked in the tick's mask, and a beat after
+       group 63 without ``rd_first`` drops beats until the next ``rd_first``.
+     - ``test=framing``
+   * - DR11
+     - Under long output backpressure the writer falls behind real time and
+       a strobe blanks the wrong ticks.
+     - medium
+     - Superseded by S1: strobes are placed against a real-time tick and
+       queued per tick, and the lag is reported.
+     - ``test=backpressure``
+   * - DR12
+     - A weight row needs four writes, so fits between them mix tables, and a
+       fabric reset in mid-burst swapped the table.
+     - medium
+     - Table writes only while TABLE_OPEN, else SLVERR. A fabric reset
+       switches the core to unfitted output before the table is cleared (S2).
+     - ``test=axi``, ``test=reset_fabric``
+   * - DR13
+     - The fit unit, table, AXI and FIFO all in band 2 east reach 70 to 87%
+       density.
+     - medium
+     - Multipliers and product sum sit beside the moment loop, and band
+       heights follow each band's cell area.
+     - placement density and congestion at the first placement (runs/)
+   * - DR14
+     - Two clock trees from opposite edges differ by 1 to 1.5 ns and fail
+       hold on about 250 fabric-to-core endpoints.
+     - medium
+     - Clock pins side by side on the north edge, fabric tree balanced to
+       the core tree within 150 ps.
+     - skew between the trees after the clock tree, hold at both corners
+   * - DR15
+     - SRAM input hold binds at the slow corner (A_DIN 1.03 ns, A_ADDR
+       0.89 ns against about 0.34 ns of clock-to-output).
+     - medium
+     - Delay cells are budgeted in each macro strip, and hold is repaired with
+       the SRAM views at both corners.
+     - hold slack at both corners after routing
+   * - S1
+     - Strobes blank the wrong samples when the writer lags. With the
+       detector taking one beat in ten, tick 2 of a frame starts at cycle
+       40,960 instead of 11,520, a strobe at cycle 40,000 that belongs to
+       tick 10 lands on tick 2, and no single wait exceeds 3,840 cycles, so
+       a status bit on one wait stays clear.
+     - high
+     - Strobes are placed against a real-time tick counted in 3,840-cycle
+       steps and realigned when the writer is ahead. Masks are queued per
+       tick (16 entries), and LAGGING and MASK_LOST come from the
+       accumulated lag.
+     - ``test=backpressure``
+   * - S2
+     - An asynchronous fabric reset changes the weights under a running fit.
+       The weight flops go to their defaults at different times, and the
+       core's weight select captures a mix. Zero-delay simulation and
+       recovery checks do not show it.
+     - high
+     - The weight and control registers have no asynchronous reset. The
+       reset is synchronized into the core first, which switches to unfitted
+       output, and the register file is cleared on a fabric clock edge only
+       once the core acknowledges. The minimum fabric reset is 16 fabric
+       cycles.
+     - ``test=reset_fabric``, ``test=reset_both``
+   * - S3
+     - The output beat had no way to flag an unfitted sample, so a fabric
+       reset's pass-through samples would be taken either as blanked or as
+       cleaned.
+     - medium
+     - The offset code d = -16 marks an unfitted sample, with the raw sample
+       in bits 15:0, for fabric reset bypass and for disabled fitting.
+     - ``test=reset_fabric``, ``test=fit_disable``
