@@ -103,8 +103,11 @@ Moment loop
 ~~~~~~~~~~~
 
 The moment loop processes channels in bursts. Once the writer has written tick
-15 of group g of frame f, the loop runs four bursts, for channels 4g to 4g + 3 in
-that order, and then moves to group g + 1. Frames are processed in order, and
+15 of frame f for every group of g's region (groups 4 (g div 4) to
+4 (g div 4) + 3), the loop runs four bursts, for channels 4g to 4g + 3 in that
+order, and then moves to group g + 1. The loop waits for the whole region
+because a misplaced ``rd_first`` later in tick 15 still blanks the region's
+earlier groups. Frames are processed in order, and
 groups 0 to 63 in order within a frame. A burst takes the 16 ticks of frame f of
 one channel as entering samples, one per update, in tick order.
 
@@ -167,7 +170,10 @@ sample 30 enters. A burst without blanking emits 16 samples in 16 cycles. A
 burst emits at most 46 samples.
 
 Emit cycles beyond the one of the update itself are inserted by the sequencer,
-and the moment loop holds its registers during them. Nothing inside the
+and the moment loop holds its registers during them. The update that completes
+a refill emits nothing in its own cycle, because sample e - 30 lies in the bank
+of the entering sample, so its 16 emits take 16 extra cycles. A blanked entry
+has no update cycle. A burst takes at most 47 cycles. Nothing inside the
 pipeline stalls. The sequencer issues the next update or emit only when it
 holds an output credit (section Output).
 
@@ -282,7 +288,8 @@ backpressure, so strobes are placed against T and not against the writer.
   count.
 - When the writer accepts a beat that starts tick t (at the port) and t is
   greater than T, or T is undefined, T becomes t and C restarts at 0. This is a
-  tick boundary.
+  tick boundary. Greater is taken modulo 2^16, as (t - T) mod 2^16 from 1 to
+  32,767.
 - Otherwise C counts cycles, and when it reaches 3,840, T increases by one and
   C restarts at 0. This is also a tick boundary.
 
@@ -296,15 +303,18 @@ the interval.
 
 The masks are kept in a queue of 16 entries indexed by T mod 16. When the writer
 starts tick t it takes entry t mod 16, ORed with any framing-error blanking of
-that tick, as the tick's mask. The lag is T minus the writer's last started
-tick. STATUS.LAGGING is set while the lag reaches 2, and STATUS.MASK_LOST when
+that tick, as the tick's mask. If a tick starts in the cycle in which T
+overwrites its queue entry, it takes the old entry. The lag is T minus the
+writer's last started tick. STATUS.LAGGING is set while the lag reaches 2, and STATUS.MASK_LOST when
 it reaches 16, since the queue entry of a tick not yet written is then
 overwritten. Both are sticky. With a back-to-back stream the writer is always
 ahead, T follows the writer, and a strobe applies to the next tick that the
 writer starts.
 
-Blank lengths and the blanking enable are copied into the core at every tick
-boundary where T mod 16 is 0.
+Blank lengths and the blanking enable are copied into the core in every cycle
+until the first tick after a core reset, and then at every tick boundary where
+T mod 16 is 0. A strobe in the cycle of a copy uses the new values. A strobe
+before the first tick counts from the first boundary.
 
 
 Control
@@ -317,7 +327,8 @@ synchronizer is needed.
 
 The fit enable is copied into the core at the start of each frame of the moment
 loop (its first burst), and applies to every sample emitted by that frame's
-bursts. The weight table may be written only while STATUS.TABLE_OPEN is 1: the
+bursts. After a core reset the copy is 1 until the first frame starts. The
+weight table may be written only while STATUS.TABLE_OPEN is 1: the
 CTRL.FIT_EN bit is 0, the core's copy of it is 0, and every sample fitted before
 that has left the fit unit. Any other table write is answered with SLVERR and
 changes nothing, so no fit ever mixes old and new weights.
@@ -459,8 +470,10 @@ burst-start load, or zero), the carry-save recombination of up to 13 operands
 for M3 (five levels of 3:2 compressors) and nothing else. The entering and
 leaving sample terms are formed one stage earlier. The burst-start load enters
 as a value with a zero carry from a load register beside the loop, filled from
-the moment store a cycle earlier, with R = 0 and R = 31 decoded into registers
-there. One resolve stage after the loop adds each sum and carry, and feeds both
+the moment store ahead of the burst. The load register is filled when the
+sequencer takes the burst, at least six cycles before its first update reaches
+the loop, and the R = 0 and R = 31 decodes travel with the issue as registered
+select bits. One resolve stage after the loop adds each sum and carry, and feeds both
 the fit and the write-back to the moment store.
 
 The budget of the loop at the slow corner is 8.138 ns less 0.25 ns of

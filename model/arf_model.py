@@ -9,6 +9,7 @@ GROUPS = 64
 LANES = 4
 REGIONS = 16
 CHANNELS_PER_REGION = 16
+GROUPS_PER_REGION = CHANNELS_PER_REGION // LANES
 FRAME_TICKS = 16
 HALF = weights.HALF_WIDTH
 FULL = 2 * HALF + 1
@@ -303,7 +304,9 @@ class Model:
         for frame in range(frame_count):
             table = self.fit_tables(frame)
             last = frame == frame_count - 1 and len(ticks) == FRAME_TICKS * frame_count
-            group_count = groups_in_last_tick if last else GROUPS
+            # the loop takes a group once every group of its region holds tick 15
+            whole = groups_in_last_tick - groups_in_last_tick % GROUPS_PER_REGION
+            group_count = whole if last else GROUPS
             frames.append(len(beats))
             for group in range(group_count):
                 for lane in range(LANES):

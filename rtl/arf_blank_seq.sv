@@ -153,10 +153,13 @@ module arf_blank_seq (
   for (genvar entry = 0; entry < 16; entry++) begin : g_queue
     logic        entry_clk;
     logic [15:0] mask_q;
+    logic        entry_enable;
+
+    assign entry_enable = boundary & (real_tick_next[3:0] == entry);
 
     arf_clock_gate u_entry_gate (
       .clk(clk),
-      .enable(boundary & (real_tick_next[3:0] == entry)),
+      .enable(entry_enable),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );

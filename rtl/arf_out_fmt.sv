@@ -48,10 +48,13 @@ module arf_out_fmt #(
   for (genvar index = 0; index < FIFO_DEPTH; index++) begin : g_entry
     logic        entry_clk;
     logic [63:0] beat_q;
+    logic        entry_enable;
+
+    assign entry_enable = in_valid & (write_pointer_q == index);
 
     arf_clock_gate u_entry_gate (
       .clk(clk),
-      .enable(in_valid & (write_pointer_q == index)),
+      .enable(entry_enable),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );

@@ -107,10 +107,13 @@ module arf_ring_writer (
   for (genvar index = 0; index < 2; index++) begin : g_entry
     logic        entry_clk;
     logic [64:0] beat_q;
+    logic        entry_enable;
+
+    assign entry_enable = accept & (write_pointer_q == index);
 
     arf_clock_gate u_entry_gate (
       .clk(clk),
-      .enable(accept & (write_pointer_q == index)),
+      .enable(entry_enable),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
