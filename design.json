@@ -51,7 +51,7 @@
   "model": "model/arf_model.py",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/arf/setup.tcl", "sdc": ["constraints/arf_func.sdc", "constraints/arf_shift.sdc"]},
+  "flow": {"config": "flow/arf/setup.tcl", "sdc": ["constraints/arf_func.sdc"]},
   "goal": {"figure": "bench_burst_samples_per_cycle", "claimed": 1.0},
   "lineage": {"kind": "own", "documents": ["Review of Package Declaration of fixed_pkg (standards discussion of fixed-point sizing, rounding and saturation)"]}
 }

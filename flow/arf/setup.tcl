@@ -1,0 +1,79 @@
+set design arf
+set core_period 8.138
+
+# macros by master and instance path; flattening joins the path with '.' or '/'
+set ring_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set store_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set macro_masters [list $ring_master $store_master]
+set ring_pattern {u_ring[./]u_bank_([0-5])[./]u_macro}
+set store_pattern {u_moment_loop[./]u_store_(even|odd)[./]u_macro}
+
+# carry-save moment registers, whose loop is reported on its own
+set moment_loop_registers {*u_moment_loop?moment_sum_q* *u_moment_loop?moment_carry_q*}
+
+# test pins, held by case analysis in each mode's constraints
+set test_ports {scan_en test_mode}
+
+# inputs that the block synchronizes
+set async_ports {rst_core_n rst_fabric_n}
+
+# floorplan
+set utilization 0.54
+set aspect 1.5
+set core_margin 20.16
+set macro_gap 5.04
+set macro_halo 10.0
+set pin_edge_halo 1.0
+set strip_rows 8
+set band_units {
+    band1 {u_ring_writer u_ring}
+    band2 {u_moment_loop u_fit u_axil_regs u_out_fmt}
+}
+
+# pins
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+set stim_pin_pitch 1.44
+
+# slots along the north and south edges, in pin pitches from data bit 0. Data bits 0 to 127 take
+# slots 0 to 127 on both edges, so every output bit lies under its input bit.
+set stim_pin_slots {
+    stim_region[3] -6 stim_region[2] -5 stim_region[1] -4 stim_region[0] -3 stim_strobe -2
+    stim_in_valid 128 clk_core 131 clk_fabric 132 rst_core_n 134 rst_fabric_n 135
+}
+set stim_first_slot -6
+set stim_last_slot 135
+
+proc stim_slot_x {die_width slot} {
+    global stim_pin_pitch
+    set first [expr {0.48 * floor(($die_width / 2.0 - 64 * $stim_pin_pitch) / 0.48)}]
+    return [expr {$first + $slot * $stim_pin_pitch}]
+}
+
+# power grid
+# the block keeps half of the 3% static limit, 18 mV, for its own grid. A Metal1 rail (0.307 ohm/um)
+# feeds 7.56 um of rows, up to 1.5 uA/um where the logic is densest at 145 mW. The worst rail ends a
+# full pitch P beyond its last strap, where it drops i (r P^2 / 2 + 1.5 P R) with about 8 ohm of via
+# stack R, so P may reach 240 um. A pitch of 151.2 um crosses every macro with five straps of each net.
+set strap_width 4.0
+set strap_spacing 4.0
+set strap_pitch 151.2
+set strap_offset 30.0
+set macro_strap_width 4.0
+set macro_strap_spacing 6.0
+set macro_strap_pitch 20.0
+set macro_strap_offset 2.0
+
+# routing
+set min_signal_layer Metal1
+set max_signal_layer Metal5
+
+# placement
+set place_density 0.62
+
+# scan chains: index and clock, by the clock port behind each flop
+set scan_chains {
+    0 clk_core 1 clk_core 2 clk_core 3 clk_core 4 clk_core 5 clk_core
+    6 clk_fabric 7 clk_fabric
+}
+set scan_stripe 40.0
