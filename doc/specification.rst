@@ -541,7 +541,9 @@ corners. Each macro has a strip of rows along its pin edge for its capture and
 input flops and the delay cells that its inputs need for hold.
 
 Sizes are derived in the section Floorplan sizes of the integration notes, from
-the cell area of the first synthesis.
+the cell area of the first synthesis. That synthesis gave about 41,000 cells,
+and the placed design holds about 50,000, against the first estimate of 31,000,
+so the planned size is corrected to that figure.
 
 
 Power

@@ -1,0 +1,40 @@
+Runs
+====
+
+Every run that decided something, newest last. Slack figures are at the slow
+corner (1.08 V, 125 C) with 5% OCV and 250 ps setup uncertainty. Before the
+clock tree they use ideal clocks and placement-estimated wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - cells
+   * - place-1
+     - before 1a74798
+     - detailed placement
+     - -0.321
+     - not kept
+     - not timed
+     - not routed
+     - not run
+     - not kept
+     - not kept
+   * - place-2
+     - 1a74798
+     - detailed placement
+     - +0.043
+     - 0.000
+     - not timed
+     - not routed
+     - not run
+     - 835,861
+     - 50,379
