@@ -34,6 +34,7 @@ PARAMS = [
     "framing_count", "stall_segment", "stall_wait", "enable_tick", "length_tick", "length_region",
     "length_value", "disable_frame", "table_frame", "test_weight", "kept_length", "reset_beat",
     "long_reset", "switch_margin", "core_reset_cycle", "fabric_reset_cycle", "enable_frame", "enable_beat",
+    "reset_wait",
 ]
 
 # per-phase fields at CFG_PHASE + CFG_PHASE_STRIDE * phase
@@ -267,7 +268,10 @@ def blanking():
         case.lengths[region] = am.LENGTH_MAX
     for region in (0, 6, 12, 15):
         case.lengths[region] = am.LENGTH_MIN
-    events = [(32, 3), (31, 11), (40, 0), (47, 6), (63, 12), (90, 15), (100, 0), (64, 6), (15, 12)]
+    case.lengths[13] = 0b101010
+    case.lengths[14] = 0b010101
+    events = [(32, 3), (31, 11), (40, 0), (47, 6), (63, 12), (90, 15), (100, 0), (64, 6), (15, 12),
+              (20, 14), (29, 14), (84, 14), (52, 13), (68, 13)]
     phase = case.phase()
     rng = case.rng
     phase.add_ticks(8 * 16, case.recording([(anchor + 1, region) for anchor, region in events]),
@@ -429,8 +433,11 @@ def core_reset():
     third.add_ticks(2 * 16, case.recording())
     for phase in case.phases:
         phase.build()
-    case.params.update({"reset_beat": first.result.frames[2] + 37 * 4 * 16 + 7, "long_reset": 200,
-                        "kept_length": 9})
+    reset_beat = first.result.frames[2] + 37 * 4 * 16 + 7
+    # out_ready drops at the reset beat and stays low through the reset, so the output fifo is full when it hits
+    reset_wait = 40
+    case.ready = [(READY_UNTIL_BEAT, 1, reset_beat), (READY_CYCLES, 0, reset_wait + 40), (READY_CYCLES, 1, 0)]
+    case.params.update({"reset_beat": reset_beat, "reset_wait": reset_wait, "long_reset": 200, "kept_length": 9})
     case.light_stim()
     case.watchdog = estimate_watchdog(case.phases, 10000)
     return case

@@ -36,6 +36,7 @@ module arf_tb;
   localparam int P_FABRIC_RESET_CYCLE = 15;
   localparam int P_ENABLE_FRAME = 16;
   localparam int P_ENABLE_BEAT = 17;
+  localparam int P_RESET_WAIT = 18;
   localparam int PHASE_READOUT = 0;
   localparam int PHASE_EXPECTED = 1;
   localparam int PHASE_STROBES = 2;
@@ -1176,6 +1177,11 @@ module arf_tb;
     return 12'h040 + 12'(4 * region);
   endfunction
 
+  // complementary patterns, each 16 or more so that every write is accepted
+  function automatic logic [31:0] length_pattern(int pattern, int region);
+    return 32'((pattern == 0 ? 6'h2A : 6'h15) ^ 6'(region));
+  endfunction
+
   function automatic logic [11:0] weight_addr(int row, int column);
     return 12'h100 + 12'(16 * row + 4 * column);
   endfunction
@@ -1532,6 +1538,16 @@ module arf_tb;
     axi_read(length_addr(5), 32'd2);
     axi_write(length_addr(5), 32'd16);
 
+    // every bit of every BLANK_LEN both ways, with a distinct value per region
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      for (int r = 0; r < 16; r++)
+        axi_write(length_addr(r), length_pattern(pattern, r));
+      for (int r = 0; r < 16; r++)
+        axi_read(length_addr(r), length_pattern(pattern, r));
+    end
+    for (int r = 0; r < 16; r++)
+      axi_write(length_addr(r), 32'd16);
+
     // read-only registers
     axi_write(ADDR_ID, 32'h0, SLVERR);
     axi_write(ADDR_FRAMING, 32'hFFFF, SLVERR);
@@ -1684,11 +1700,14 @@ module arf_tb;
     join_none
     start_readout();
 
-    // minimum core reset in mid-burst, with a pattern in the stimulus pipeline
+    // minimum core reset in mid-burst with the output fifo full, and a pattern in the stimulus pipeline
     while (!(sb_index >= param(P_RESET_BEAT)))
       @(posedge clk_core);
     if (sb_index > param(P_RESET_BEAT) + 4)
       fail($sformatf("reset trigger late, beat %0d", sb_index));
+    repeat (param(P_RESET_WAIT)) @(posedge clk_core);
+    if (out_ready !== 1'b0 || out_valid !== 1'b1)
+      fail($sformatf("no beat held at the core reset (out_valid %b, out_ready %b)", out_valid, out_ready));
     @(negedge clk_core);
     stim_override = 1'b1;
     stim_in_valid = 1'b1;

@@ -9,6 +9,7 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
 import arf_model as am  # noqa: E402
+import gen_vectors  # noqa: E402
 import weights  # noqa: E402
 
 DEFAULT = weights.default_table()
@@ -312,3 +313,28 @@ def test_fit_enable_per_frame():
         assert unfitted == (result.beat_frames[index] == 2)
         if unfitted:
             assert fields["clean"] == fields["raw"] and word >> 61 == 0
+
+
+# generated runs
+
+def test_blanking_run_depends_on_every_length_bit_of_regions_13_and_14():
+    case = gen_vectors.blanking()
+    phase = case.phases[0]
+    timed = [(phase.strobe_time(kind, anchor, offset), region) for kind, anchor, offset, region in phase.strobes]
+    masks = am.strobe_masks(len(phase.masks), timed, [(0, case.lengths)])
+    assert masks == phase.masks
+    for region in (13, 14):
+        for bit in range(6):
+            lengths = list(case.lengths)
+            lengths[region] ^= 1 << bit
+            changed = am.strobe_masks(len(phase.masks), timed, [(0, lengths)])
+            assert [m >> region & 1 for m in changed] != [m >> region & 1 for m in masks], (region, bit)
+
+
+def test_core_reset_run_holds_out_ready_low_across_the_reset():
+    case = gen_vectors.core_reset()
+    until_beat, low, high = case.ready
+    assert until_beat == (gen_vectors.READY_UNTIL_BEAT, 1, case.params["reset_beat"])
+    assert low[:2] == (gen_vectors.READY_CYCLES, 0) and high[:2] == (gen_vectors.READY_CYCLES, 1)
+    # the 14-beat fifo fills well within reset_wait, and out_ready rises only after the reset and its synchronizer
+    assert case.params["reset_wait"] >= 30 and low[2] >= case.params["reset_wait"] + 10
