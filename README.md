@@ -31,14 +31,39 @@ The design is **not signed off**. The figures below come from commit 1a74798
 ## Status
 
 Closed: the specification, interface and design review; the full-size RTL;
-the bit-exact model and the twelve-run testbench; unit benches for the tick
+the bit-exact model and the twelve-run testbench; coverage (99.5% of lines,
+98% of branches) and mutants (26 of 30, bar 26); unit benches for the tick
 wrap and the two-multiplier setting; the four-state reset check; the
 constraints for both modes; the flow through detailed placement with its
 floorplan and scan checks.
 
-Open: clock trees, routing, GDS and a whole sign-off run; mutants (23 of 30
-caught, bar 26, listed in signoff/pending); gate-level simulation; the
-project's own netlist checks (scan shift, stimulus bus latency, tree skew).
+Open: clock trees, routing, GDS and a whole sign-off run; gate-level
+simulation; the project's own netlist checks (scan shift, stimulus bus
+latency, tree skew).
+
+## Known weaknesses
+
+The benches catch 26 of 30 drawn mutants over all modules and 17 of 20 in
+control logic. The survivors were analysed by reading the RTL, not by proof:
+
+- The ahead count A is stored with each channel's state, as the specification
+  requires, but always equals max(0, 15 - R) and drives no output. Two mutants
+  in its path survive. The RTL asserts the relation, which mutant runs leave
+  out.
+- An extra-emit read aimed at ring bank 4 that also reads bank 5 cannot steal a
+  write cycle, because the writer schedules from the sequencer's own busy
+  flags and a full update never reads bank 5 with an emit on bank 4.
+- The register file's clear request released one fabric cycle early is
+  invisible within the specified 16-cycle minimum fabric reset.
+- In control logic, the blanking cycle count is cleared by the first clock edge
+  of any reset anyway, the sequencer's prefetch flag only repeats identical
+  reads, and the sequencer's `stage_next_frame` comparison and the writer's
+  branch for a writer two frames ahead appear unreachable under the pacing
+  rules.
+- The bench's both_resets run clocks 40 cycles before the first reset. From a
+  random power-up state the RTL assertion on A fires in those cycles, before
+  reset has acted. The signed-off bench starts from zero, and gate
+  simulation carries no assertions.
 
 ## Use
 
