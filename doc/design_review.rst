@@ -25,8 +25,8 @@ plusargs (``test=NAME``).
      - high
      - Built and signed off with 4. The setting 2 is kept, with the
        sequencer issuing every other cycle, and has its own unit testbench.
-     - ``test=workload`` (burst figure), unit bench of the fit with 2
-       multipliers
+     - ``test=workload`` (burst figure 1.0), unit bench ``fit_two`` in
+       tests/unit (0.5 a cycle, bit-exact)
    * - DR2
      - An output FIFO as deep as the pipeline leaves a bubble, because the
        first credit returns a cycle late (12 samples in 13 cycles).
@@ -41,7 +41,7 @@ plusargs (``test=NAME``).
      - high
      - The first frame after a core reset ignores every stored word and
        starts each channel from R = 0, A = 15.
-     - gate simulation from random and all-ones starts, ``test=reset_core``
+     - gate simulation from random and all-ones starts, ``test=core_reset``
    * - DR4
      - The moment loop misses one cycle in carry-propagate form (7.35 ns of
        derated logic against 7.1 ns), and the burst-start load came from
@@ -49,7 +49,8 @@ plusargs (``test=NAME``).
      - high
      - Carry-save loop, load register beside the loop filled a cycle early
        with the R flags registered, resolve stage outside the loop.
-     - placed timing and the loop slack report (runs/)
+     - place-2 in runs/ (loop slack +3.43 ns placed), ``make check-loop``
+       after routing
    * - DR5
      - Carry-save pairs held at their moment's own width are sign-extended
        wrongly (M0 = -3 as 21-bit sum and carry feeds M1' as +2,097,149).
@@ -63,12 +64,12 @@ plusargs (``test=NAME``).
      - high
      - Every blanked sample is emitted when it enters, with all earlier
        samples not yet emitted, and A = 15 after each blanked entry.
-     - ``test=blank_close``, per-channel order assertion
+     - ``test=close_strobes``, per-channel order assertion
    * - DR7
      - A core reset cleared the stimulus pipeline and cut a pattern in flight.
      - high
      - The stimulus pipeline has no reset.
-     - ``test=reset_core``, ``test=stim``
+     - ``test=core_reset``, ``test=stim_bus``
    * - DR8
      - The throughput figure was undefined, since a back-to-back stream gives
        a frame period of about 4,930 cycles.
@@ -81,7 +82,7 @@ plusargs (``test=NAME``).
        the wrap, because 4,096 frames are not a multiple of three.
      - medium
      - Writer and loop keep their own slot counters running 0, 1, 2.
-     - unit bench of the ring writer past 65,536 ticks
+     - unit bench ``ring_writer_wrap`` in tests/unit (65,589 ticks)
    * - DR10
      - Zero samples from a framing error were fitted as data, and a 65th beat
        shifted channels by one group.
@@ -102,28 +103,28 @@ plusargs (``test=NAME``).
      - medium
      - Table writes only while TABLE_OPEN, else SLVERR. A fabric reset
        switches the core to unfitted output before the table is cleared (S2).
-     - ``test=axi``, ``test=reset_fabric``
+     - ``test=axi``, ``test=fabric_reset``
    * - DR13
      - The fit unit, table, AXI and FIFO all in band 2 east reach 70 to 87%
        density.
      - medium
      - Multipliers and product sum sit beside the moment loop, and band
        heights follow each band's cell area.
-     - placement density and congestion at the first placement (runs/)
+     - place-2 in runs/ (placement picture), congestion at global routing
    * - DR14
      - Two clock trees from opposite edges differ by 1 to 1.5 ns and fail
        hold on about 250 fabric-to-core endpoints.
      - medium
      - Clock pins side by side on the north edge, fabric tree balanced to
        the core tree within 150 ps.
-     - skew between the trees after the clock tree, hold at both corners
+     - ``make check-clock-trees``, hold at both corners in the sign-off run
    * - DR15
      - SRAM input hold binds at the slow corner (A_DIN 1.03 ns, A_ADDR
        0.89 ns against about 0.34 ns of clock-to-output).
      - medium
      - Delay cells are budgeted in each macro strip, and hold is repaired with
        the SRAM views at both corners.
-     - hold slack at both corners after routing
+     - hold slack at both corners in the sign-off run
    * - S1
      - Strobes blank the wrong samples when the writer lags. With the
        detector taking one beat in ten, tick 2 of a frame starts at cycle
@@ -147,7 +148,7 @@ plusargs (``test=NAME``).
        output, and the register file is cleared on a fabric clock edge only
        once the core acknowledges. The minimum fabric reset is 16 fabric
        cycles.
-     - ``test=reset_fabric``, ``test=reset_both``
+     - ``test=fabric_reset``, ``test=both_resets``
    * - S3
      - The output beat had no way to flag an unfitted sample, so a fabric
        reset's pass-through samples would be taken either as blanked or as
@@ -155,4 +156,4 @@ plusargs (``test=NAME``).
      - medium
      - The offset code d = -16 marks an unfitted sample, with the raw sample
        in bits 15:0, for fabric reset bypass and for disabled fitting.
-     - ``test=reset_fabric``, ``test=fit_disable``
+     - ``test=fabric_reset``, ``test=fit_disable``
