@@ -108,7 +108,7 @@ module arf_stim_tb;
     return 2'b00;
   endfunction
 
-  // output expected from the interface rules: valid three cycles later, data of the last valid pattern
+  // output that the interface rules expect, the valid delayed and the data of the last valid pattern
   function automatic bit expected(int cycle, int bit_index, int latency, output logic value);
     if (cycle - latency < 0) return 1'b0;
     if (bit_index == 128) begin

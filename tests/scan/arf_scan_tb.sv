@@ -102,7 +102,7 @@ module arf_scan_tb;
       end
     end
 
-    // shift: drive and sample away from the rising edge
+    // shift, driving and sampling away from the rising edge
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk_core);
       for (int chain = 0; chain < CHAINS; chain++) begin

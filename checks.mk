@@ -1,0 +1,45 @@
+CHECK_RESULTS ?= build/flow/arf/results
+CHECK_ODB ?= $(CHECK_RESULTS)/final.odb
+CHECK_PLACED_ODB ?= $(CHECK_RESULTS)/8_place.odb
+CHECK_FLOORPLAN_ODB ?= $(CHECK_RESULTS)/3_floorplan.odb
+CHECK_CHAINS ?= $(CHECK_RESULTS)/scan_chains.json
+CHECK_THREADS ?= 4
+CHECK_PYTHON ?= python3
+CHECKS_DIR := build/checks
+CHECK_TARGETS := check-scan check-stim check-loop check-clock-trees check-util
+
+.PHONY: checks $(CHECK_TARGETS) check-cases
+
+# every check runs, then the target fails if any of them failed
+checks:
+	@failed=""; \
+	for target in $(CHECK_TARGETS); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: FAIL$$failed"; exit 1; fi; \
+	echo "checks: PASS $(CHECK_TARGETS)"
+
+check-scan:
+	$(CHECK_PYTHON) scripts/check_scan.py --odb $(CHECK_ODB) --chains $(CHECK_CHAINS) \
+		--threads $(CHECK_THREADS) --out $(CHECKS_DIR)/scan
+
+check-stim:
+	$(CHECK_PYTHON) scripts/check_stim.py --odb $(CHECK_ODB) --threads $(CHECK_THREADS) --out $(CHECKS_DIR)/stim
+
+check-loop:
+	$(CHECK_PYTHON) scripts/check_loop.py --odb $(CHECK_ODB) --sdc constraints/arf_func.sdc \
+		--threads $(CHECK_THREADS) --out $(CHECKS_DIR)/loop
+
+check-clock-trees:
+	$(CHECK_PYTHON) scripts/check_clock_trees.py --odb $(CHECK_ODB) \
+		--sdc func=constraints/arf_func.sdc --sdc shift=constraints/arf_shift.sdc \
+		--threads $(CHECK_THREADS) --out $(CHECKS_DIR)/clock_trees
+
+check-util:
+	$(CHECK_PYTHON) scripts/check_util.py --odb $(CHECK_FLOORPLAN_ODB) --out $(CHECKS_DIR)/util
+
+# the checks on deliberately bad inputs, each of which must fail
+check-cases:
+	$(CHECK_PYTHON) scripts/check_cases.py --odb $(CHECK_ODB) --placed $(CHECK_PLACED_ODB) \
+		--floorplan $(CHECK_FLOORPLAN_ODB) --chains $(CHECK_CHAINS) --threads $(CHECK_THREADS) \
+		--out $(CHECKS_DIR)/cases

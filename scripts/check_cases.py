@@ -1,0 +1,103 @@
+#!/usr/bin/env python3
+"""Runs each own check on deliberately bad inputs and requires it to fail for the stated reason."""
+
+import argparse
+import subprocess
+import sys
+from collections import namedtuple
+from pathlib import Path
+
+from check_tools import ROOT, CheckFailed, openroad, require
+
+Case = namedtuple("Case", "name script base edit arguments reason")
+
+FUNC_SDC = "constraints/arf_func.sdc"
+SHIFT_SDC = "constraints/arf_shift.sdc"
+
+# the base is the database that a case starts from, or "missing" for a path that does not exist
+CASES = (
+    Case("scan_missing_database", "check_scan.py", "missing", None, (), "not found"),
+    Case("scan_enable_low", "check_scan.py", "tree", "tests/scan/scan_enable_low.tcl", (),
+         "shifts its pattern out after no cycles"),
+    Case("scan_mixed_clock", "check_scan.py", "tree", "tests/scan/mixed_clock.tcl", (),
+         "clocked by clk_core and clk_fabric"),
+    Case("scan_skipped_flop", "check_scan.py", "tree", "tests/scan/skipped_flop.tcl", (), "the chain file says"),
+    Case("stim_pin_moved", "check_stim.py", "tree", "tests/netlist/stim_pin_moved.tcl", (),
+         "stim_out_data[37] at x"),
+    Case("stim_bits_swapped", "check_stim.py", "tree", "tests/netlist/stim_bits_swapped.tcl", (),
+         "stim_out_data[5] is not its input"),
+    Case("loop_short_period", "check_loop.py", "tree", None, ("--sdc", "tests/netlist/loop_short_period.sdc"),
+         "loop_slack_ns -"),
+    Case("clock_trees_no_tree", "check_clock_trees.py", "placed", None,
+         ("--sdc", f"func={FUNC_SDC}", "--sdc", f"shift={SHIFT_SDC}"), "has no clock tree"),
+    Case("clock_trees_fabric_late", "check_clock_trees.py", "tree", "tests/netlist/clock_fabric_late.tcl",
+         ("--sdc", f"func={FUNC_SDC}", "--sdc", f"shift={SHIFT_SDC}"), "differ by more than 150 ps"),
+    Case("clock_trees_slew_limit", "check_clock_trees.py", "tree", None,
+         ("--sdc", "func=tests/netlist/clock_slew_limit.sdc", "--sdc", f"shift={SHIFT_SDC}"), "clock pins over"),
+    Case("util_wide_die", "check_util.py", "floorplan", "tests/netlist/util_wide_die.tcl", (), "off 3:2"),
+)
+
+
+def arguments():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--odb", type=Path, required=True, help="database with a built clock tree")
+    parser.add_argument("--placed", type=Path, required=True, help="database placed without a clock tree")
+    parser.add_argument("--floorplan", type=Path, required=True)
+    parser.add_argument("--chains", type=Path, required=True)
+    parser.add_argument("--out", type=Path, default=ROOT / "build" / "checks" / "cases")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--only", nargs="*", help="names of the cases to run")
+    return parser.parse_args()
+
+
+def run_case(case, args):
+    folder = (args.out / case.name).resolve()
+    folder.mkdir(parents=True, exist_ok=True)
+    bases = {"tree": args.odb, "placed": args.placed, "floorplan": args.floorplan,
+             "missing": folder / "missing.odb"}
+    database = bases[case.base]
+    if case.edit:
+        source = require(database, "base database")
+        database = folder / "case.odb"
+        database.unlink(missing_ok=True)
+        openroad(ROOT / "scripts" / "check_case.tcl", folder / "edit.log", 900, 1,
+                 CASE_ODB=source.resolve(), CASE_EDIT=ROOT / case.edit, CASE_OUT=database)
+        require(database, "edited database")
+    command = [sys.executable, ROOT / "scripts" / case.script, "--odb", database, "--out", folder / "check",
+               *case.arguments]
+    if case.script == "check_scan.py":
+        command += ["--chains", args.chains]
+    if case.script != "check_util.py":
+        command += ["--threads", str(args.threads)]
+    try:
+        result = subprocess.run([str(part) for part in command], cwd=ROOT, capture_output=True, text=True,
+                                timeout=3600)
+    except subprocess.TimeoutExpired:
+        raise CheckFailed("the check timed out")
+    (folder / "check.log").write_text(result.stdout + result.stderr)
+    verdicts = [line for line in result.stdout.splitlines() if ": FAIL " in line or ": PASS " in line]
+    if result.returncode == 0 or not verdicts or ": FAIL " not in verdicts[-1]:
+        raise CheckFailed(f"the check did not fail (exit {result.returncode}), see {folder / 'check.log'}")
+    if case.reason not in verdicts[-1]:
+        raise CheckFailed(f"the check failed for another reason: {verdicts[-1]}")
+    return verdicts[-1]
+
+
+def main():
+    args = arguments()
+    cases = [case for case in CASES if not args.only or case.name in args.only]
+    shown = 0
+    for case in cases:
+        try:
+            verdict = run_case(case, args)
+            shown += 1
+            print(f"case {case.name}: fails as intended: {verdict}")
+        except CheckFailed as error:
+            print(f"case {case.name}: NOT SHOWN: {error}")
+    passed = shown == len(cases) and cases
+    print(f"check-cases: {'PASS' if passed else 'FAIL'} {shown} of {len(cases)} bad inputs failed their check")
+    sys.exit(0 if passed else 1)
+
+
+if __name__ == "__main__":
+    main()
