@@ -1,5 +1,5 @@
 DESIGN := arf
-NUM_THREADS ?= 4
+NUM_THREADS ?= 8
 FLOW_DIR ?= build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 PYTHON ?= python3
@@ -34,10 +34,13 @@ OPEN := $(SETUP) flow/lib/open.tcl $(MODE_SDC) $(KIT_FILES) $(MACRO_LEFS) $(SRAM
 STAMP := $(PYTHON) scripts/stamp.py
 OPENROAD := openroad -no_init -exit
 
-.PHONY: flow views synth scan floorplan pins pdn global-place resize detail-place picture ir-estimate check-placed \
+.PHONY: flow place views synth scan floorplan pins pdn global-place resize detail-place picture ir-estimate check-placed \
+	cts global-route congestion-map detail-route route-extract eco final-extract timing gds final-picture summary handoff signoff \
 	ci-flow flow-checks check-floorplan early-signoff clean-flow
 
-flow: detail-place picture ir-estimate check-placed
+flow: place gds timing final-picture summary
+
+place: detail-place picture ir-estimate check-placed
 
 views:
 	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
@@ -87,6 +90,111 @@ detail-place: resize
 		--outputs $(RESULTS)/8_place.odb $(RESULTS)/8_place.def $(REPORTS)/8_place.txt \
 		-- $(OPENROAD) flow/lib/detail_place.tcl
 	@grep -E "^(wns|tns|moment|cells|cell_area|macro_area|utilization)" $(REPORTS)/8_place.txt
+
+cts: detail-place
+	@$(STAMP) $(STAMPS)/10_cts --log $(LOGS)/10_cts.log \
+		--inputs $(OPEN) flow/lib/cts.tcl flow/lib/clock.tcl flow/lib/reports.tcl flow/arf/clock.tcl $(RESULTS)/8_place.odb \
+		--outputs $(RESULTS)/10_cts.odb $(REPORTS)/10_cts.txt -- $(OPENROAD) flow/lib/cts.tcl
+	@grep -E "^(wns|tns|hold|moment)|^clock trees" $(REPORTS)/10_cts.txt
+
+# detailed routing starts only from a global route without overflow and with setup nearly met
+global-route: cts
+	@$(STAMP) $(STAMPS)/11_global_route --log $(LOGS)/11_global_route.log \
+		--inputs $(OPEN) flow/lib/global_route.tcl flow/lib/clock.tcl flow/lib/reports.tcl $(RESULTS)/10_cts.odb \
+		--outputs $(RESULTS)/11_global_route.odb $(REPORTS)/11_global_route.txt -- $(OPENROAD) flow/lib/global_route.tcl
+	@grep -E "^(wns|tns|hold|moment|overflow)" $(REPORTS)/11_global_route.txt
+
+# the routing congestion map, drawn before detailed routing; the heat map is filled only with the GUI
+congestion-map: global-route
+	@QT_QPA_PLATFORM=offscreen $(STAMP) $(STAMPS)/11_congestion --log $(LOGS)/11_congestion.log \
+		--inputs $(OPEN) flow/lib/congestion.tcl $(RESULTS)/11_global_route.odb \
+		--outputs $(REPORTS)/11_congestion.csv -- openroad -no_init -gui flow/lib/congestion.tcl
+	@$(STAMP) $(STAMPS)/11_congestion_png --inputs scripts/layout_png.py $(REPORTS)/11_congestion.csv \
+		--outputs $(REPORTS)/arf_congestion.png \
+		-- $(PYTHON_EXE) scripts/layout_png.py $(REPORTS)/11_congestion.csv $(REPORTS)/arf_congestion.png
+
+detail-route: global-route congestion-map
+	@$(STAMP) $(STAMPS)/12_route --log $(LOGS)/12_route.log \
+		--inputs $(OPEN) flow/lib/detail_route.tcl $(RESULTS)/11_global_route.odb \
+		--outputs $(RESULTS)/12_route.odb $(RESULTS)/12_route.def $(REPORTS)/12_route.txt -- $(OPENROAD) flow/lib/detail_route.tcl
+	@grep -E "^(router|antenna)" $(REPORTS)/12_route.txt
+
+route-extract: detail-route
+	@EXTRACT_ODB=$(RESULTS)/12_route.odb $(STAMP) $(STAMPS)/13_route_extract --log $(LOGS)/13_route_extract.log \
+		--inputs $(OPEN) flow/lib/extract.tcl $(RESULTS)/12_route.odb \
+		--outputs $(RESULTS)/12_route_slow.spef $(RESULTS)/12_route_fast.spef -- $(OPENROAD) flow/lib/extract.tcl
+
+eco: route-extract
+	@$(STAMP) $(STAMPS)/14_eco --log $(LOGS)/14_eco.log \
+		--inputs $(OPEN) flow/lib/eco.tcl flow/lib/reports.tcl flow/arf/eco.tcl $(RESULTS)/12_route.odb \
+			$(RESULTS)/12_route_slow.spef $(RESULTS)/12_route_fast.spef \
+		--outputs $(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.v -- $(OPENROAD) flow/lib/eco.tcl
+	@grep "^eco:" $(LOGS)/14_eco.log
+
+final-extract: eco
+	@EXTRACT_ODB=$(RESULTS)/final.odb $(STAMP) $(STAMPS)/15_final_extract --log $(LOGS)/15_final_extract.log \
+		--inputs $(OPEN) flow/lib/extract.tcl $(RESULTS)/final.odb \
+		--outputs $(RESULTS)/final_slow.spef $(RESULTS)/final_fast.spef -- $(OPENROAD) flow/lib/extract.tcl
+
+# setup and hold in each mode at both corners, from the extracted parasitics
+timing: final-extract
+	@for sdc in $(MODE_SDC); do \
+		mode=$$(basename $$sdc .sdc); \
+		TIMING_ODB=$(RESULTS)/final.odb TIMING_REPORT=$(REPORTS)/16_timing_$$mode.txt SDC_FILE=$$sdc \
+			$(STAMP) $(STAMPS)/16_timing_$$mode --log $(LOGS)/16_timing_$$mode.log \
+			--inputs $(OPEN) flow/lib/timing.tcl flow/lib/reports.tcl $(RESULTS)/final.odb \
+				$(RESULTS)/final_slow.spef $(RESULTS)/final_fast.spef \
+			--outputs $(REPORTS)/16_timing_$$mode.txt -- $(OPENROAD) flow/lib/timing.tcl || exit 1; \
+		grep -E "^(mode|wns|tns|hold|moment)|^clock trees" $(REPORTS)/16_timing_$$mode.txt; \
+	done
+
+KIT_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(PLATFORM)/gds/$(macro).gds)
+# the SRAM GDS files hold empty placeholders for their bit cells' abstracts
+SRAM_PLACEHOLDERS := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+gds: eco
+	@$(STAMP) $(STAMPS)/17_gds --log $(LOGS)/17_gds.log \
+		--inputs flow/lib/stream_gds.py $(RESULTS)/final.def $(KIT_GDS) $(MACRO_LEFS) $(KIT_FILES) \
+		--outputs $(RESULTS)/final.gds \
+		-- $(PYTHON_EXE) flow/lib/stream_gds.py $(RESULTS)/final.def $(RESULTS)/final.gds --top $(DESIGN) \
+			--tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
+			--lef $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(MACRO_LEFS) \
+			--gds $(KIT_GDS) --allow-empty '$(SRAM_PLACEHOLDERS)'
+
+final-picture: gds
+	@$(STAMP) $(STAMPS)/17_gds_png --inputs scripts/layout_png.py $(RESULTS)/final.gds \
+		--outputs $(REPORTS)/arf_final.png \
+		-- $(PYTHON_EXE) scripts/layout_png.py $(RESULTS)/final.gds $(REPORTS)/arf_final.png \
+			--layer-properties $(PLATFORM)/sg13g2.lyp
+
+# the figures of every stage in one file
+summary: timing
+	@grep -H -E "^(wns|tns|hold|moment|overflow|router|antenna|cells|cell_area|utilization)|^clock trees" \
+		$(REPORTS)/8_place.txt $(REPORTS)/10_cts.txt $(REPORTS)/11_global_route.txt $(REPORTS)/12_route.txt \
+		$(REPORTS)/16_timing_arf_func.txt $(REPORTS)/16_timing_arf_shift.txt | sed 's|$(REPORTS)/||' > $(REPORTS)/summary.txt
+
+# hand-off views: each Liberty view comes from a session with its corner alone
+HANDOFF := build/handoff
+
+handoff: gds timing
+	@mkdir -p $(HANDOFF)
+	@for corner in slow fast; do \
+		VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) $(STAMP) $(STAMPS)/18_view_$$corner --log $(LOGS)/18_view_$$corner.log \
+			--inputs $(OPEN) flow/lib/timing_view.tcl $(RESULTS)/final.odb $(RESULTS)/final_$$corner.spef \
+			--outputs $(HANDOFF)/$(DESIGN)_$$corner.lib -- $(OPENROAD) flow/lib/timing_view.tcl || exit 1; \
+	done
+	@HANDOFF_DIR=$(HANDOFF) $(STAMP) $(STAMPS)/18_abstract --log $(LOGS)/18_abstract.log \
+		--inputs $(OPEN) flow/lib/abstract.tcl $(RESULTS)/final.odb \
+		--outputs $(HANDOFF)/$(DESIGN).lef -- $(OPENROAD) flow/lib/abstract.tcl
+	cp $(RESULTS)/final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(RESULTS)/final.v $(HANDOFF)/$(DESIGN).v
+	cp $(RESULTS)/final_slow.spef $(HANDOFF)/$(DESIGN)_slow.spef
+	cp $(RESULTS)/final_fast.spef $(HANDOFF)/$(DESIGN)_fast.spef
+	cp $(MODE_SDC) $(REPORTS)/16_timing_arf_func.txt $(HANDOFF)/
+
+# the whole flow from a clean checkout, then sign-off and the project's own checks
+signoff: flow handoff checks
+	signoff run signoff/arf.toml --out build/signoff/arf -j $(SIGNOFF_JOBS)
 
 picture: detail-place
 	@$(STAMP) $(STAMPS)/8_place_png --inputs scripts/layout_png.py scripts/check_floorplan.py $(RESULTS)/8_place.def \
@@ -159,3 +267,5 @@ xprop:
 
 signoff-ci:
 	signoff run signoff/arf.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci
+
+include checks.mk

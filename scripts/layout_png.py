@@ -1,5 +1,7 @@
-"""Draw a placed DEF as a PNG picture: macros, cells, flops, soft blockages and pins."""
+"""Draw a placed DEF as a PNG picture (macros, cells, flops, soft blockages and pins), a GDS with the kit's layer
+colours, or a routing congestion map from OpenROAD's heat map (CSV of tiles and their usage in percent)."""
 import argparse
+import csv
 import pathlib
 import sys
 
@@ -19,16 +21,74 @@ STYLE = {
 }
 
 
+# usage bins of the congestion map, in percent, with their colours
+USAGE = [(50, 0xFFFFFF), (70, 0xB8D8F0), (85, 0x70B070), (100, 0xF0C040), (None, 0xD02020)]
+
+
+def save(view, box, png_file, width):
+    view.zoom_box(box)
+    view.save_image(png_file, width, max(1, round(width * box.height() / box.width())))
+
+
+def draw_gds(args):
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    view.load_layout(args.layout_file, False)
+    view.load_layer_props(args.layer_properties)
+    view.max_hier()
+    save(view, view.active_cellview().cell.dbbox(), args.png_file, args.width)
+
+
+def draw_congestion(args):
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("congestion")
+    layers = [layout.layer(number, 0) for number in range(1, len(USAGE) + 1)]
+    with open(args.layout_file) as stream:
+        for row in csv.DictReader(stream):
+            usage = float(row["value (%)"])
+            index = next(index for index, (limit, colour) in enumerate(USAGE) if limit is None or usage < limit)
+            box = db.DBox(*(float(row[key]) for key in ("x0", "y0", "x1", "y1")))
+            top.shapes(layers[index]).insert(box)
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    index = view.show_layout(layout, False)
+    for number, (limit, colour) in enumerate(USAGE, start=1):
+        properties = lay.LayerPropertiesNode()
+        properties.source = f"{number}/0@{index + 1}"
+        properties.frame_color = colour
+        properties.fill_color = colour
+        properties.dither_pattern = 0
+        view.insert_layer(view.end_layers(), properties)
+    view.max_hier()
+    save(view, top.dbbox(), args.png_file, args.width)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("def_file")
+    parser.add_argument("layout_file", help="placed DEF, GDS, or congestion CSV")
     parser.add_argument("png_file")
-    parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--lef-dir", help="folder of the LEF views, for a DEF")
+    parser.add_argument("--layer-properties", help="the kit's KLayout layer properties, for a GDS")
     parser.add_argument("--width", type=int, default=1500)
     args = parser.parse_args()
 
+    if args.layout_file.endswith(".csv"):
+        draw_congestion(args)
+        return
+    if args.layout_file.endswith(".gds"):
+        if not args.layer_properties:
+            parser.error("a GDS needs --layer-properties")
+        draw_gds(args)
+        return
+    if not args.lef_dir:
+        parser.error("a DEF needs --lef-dir")
+
     masters = read_lef_masters(args.lef_dir)
-    placed = Layout(args.def_file, masters)
+    placed = Layout(args.layout_file, masters)
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("arf")
@@ -61,9 +121,7 @@ def main():
         properties.dither_pattern = pattern
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
-    box = db.DBox(*placed.die)
-    view.zoom_box(box)
-    view.save_image(args.png_file, args.width, max(1, round(args.width * box.height() / box.width())))
+    save(view, db.DBox(*placed.die), args.png_file, args.width)
 
 
 if __name__ == "__main__":

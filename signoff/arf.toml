@@ -2,10 +2,13 @@ include = "signoff/arf.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+results = "build/flow/arf/results"
+
 [files]
-synth = "build/flow/arf/results/1_synth.v"
-odb = "build/flow/arf/results/final.odb"
-gds = "build/flow/arf/results/final.gds"
+synth = "$results/1_synth.v"
+odb = "$results/final.odb"
+gds = "$results/final.gds"
 
 [[mode]]
 name = "func"
@@ -107,3 +110,31 @@ input_ns = [0.0, 6.5]
 output_ns = [0.0, 6.5]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32-bit words, and the interface specification ignores address bits 1:0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
+reason = "no register holds a bit above 17, so write data bits 31:18 and the top byte strobe are ignored"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.sync_q[*]_reg"]
+reason = "the core reset is asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fabric_n"]
+to = ["u_axil_regs.u_clear_sync.sync_q[*]_reg", "u_fabric_reset.sync_q[*]_reg"]
+reason = "the fabric reset and the register file's clear request are released through two-flop synchronizers on clk_fabric"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fabric_n"]
+to = ["u_fabric_reset_seen.sync_q[*]_reg"]
+reason = "the core sees a fabric reset through its own two-flop synchronizer on clk_core, reset by the pin, before the register file is cleared"

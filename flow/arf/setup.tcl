@@ -65,7 +65,7 @@ set macro_strap_pitch 20.0
 set macro_strap_offset 2.0
 
 # routing
-set min_signal_layer Metal1
+set min_signal_layer Metal2
 set max_signal_layer Metal5
 
 # placement
@@ -77,3 +77,30 @@ set scan_chains {
     6 clk_fabric 7 clk_fabric
 }
 set scan_stripe 40.0
+
+# clock trees
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set clock_leaf_sinks 8
+set clock_leaf_diameter 60
+set clock_buffer_distance 200
+set sram_lane_spacing 250.0
+set balance_percentile 0.85
+set balance_tolerance 0.05
+set balance_passes 6
+set clock_tree_match 0.05
+set fabric_delay_limit 20
+
+# timing repair; the slew limit is the flow's own and keeps weak port buffers from driving long nets
+set max_slew 1.0
+set setup_margin 0.05
+set hold_margin 0.05
+
+# routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_iterations 5
+set antenna_ratio_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_iterations 64
+set route_start_slack -0.1

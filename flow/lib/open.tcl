@@ -28,6 +28,7 @@ proc load_stage {odb {test_pins free}} {
     }
     source $platform_dir/setRC.tcl
     set_dont_use $dont_use
+    set_max_transition $::max_slew [current_design]
 }
 
 # repair and placement add cells without supply connections

@@ -26,6 +26,10 @@ proc macro_lef {master} {
     return $platform_dir/lef/$master.lef
 }
 
+# the kit's nominal extraction rules; its max and min rule sets differ from them by about 12% in capacitance
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set capacitance_spread {slow 1.12 fast 0.88}
+
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
