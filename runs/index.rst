@@ -38,3 +38,23 @@ clock tree they use ideal clocks and placement-estimated wires.
      - not run
      - 835,861
      - 50,379
+   * - route-1
+     - before 383dcf8
+     - GDS, sign-off run full-1
+     - +0.072
+     - 0.000
+     - +0.050
+     - 0
+     - 4
+     - 991,063
+     - 55,818
+   * - route-2
+     - 383dcf8
+     - GDS, sign-off run full-2
+     - +0.009
+     - 0.000
+     - +0.045
+     - 0
+     - 4
+     - 990,853
+     - 55,761

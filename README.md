@@ -10,23 +10,31 @@ nearest full window. The block is hardened flat in IHP SG13G2 at 122.88 MHz
 with eight kit SRAMs, and it carries the stimulation controller's 128-bit
 pattern bus through three register stages.
 
-<img src="runs/place-2.png" width="420" alt="placed arf">
+<img src="runs/arf-small.png" width="420" alt="routed arf">
 
-The design is **not signed off**. The figures below come from commit 1a74798
-(run place-2 and the bench runs of `signoff run --only lock,design,bench`).
+The design is **not signed off**. The routed block passes 27 of the
+sign-off command's checks, and two stay open in signoff/pending: the proof of
+the final netlist against the RTL (rtl) and four DRC markers of one rule
+(NW.b1). The figures below come from the database built at commit 383dcf8 (run
+route-2: sign-off runs full-2 and sc-2, and the project's own checks on that
+database).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 250 ps | 8.138 ns | WNS +0.043 ns, placed, ideal clocks | runs/place-2.rst |
-| fabric clock | 16.276 ns | WNS +2.94 ns, placed, ideal clocks | runs/place-2.rst |
-| moment update in one cycle | slack reported on its own | +3.426 ns, placed | runs/place-2.rst |
+| core clock, slow corner, 5% OCV, 250 ps | 8.138 ns | setup slack +0.009 ns, extracted | full-2, slack |
+| fabric clock | 16.276 ns | met, extracted | full-2, slack |
+| hold, slow and fast corners, 50 ps | no violation | +0.091 ns slow, +0.045 ns fast | full-2, slack |
+| scan shift at 25 MHz | timed | setup +3.26 ns, hold +0.045 ns | full-2, slack |
+| moment update in one cycle | slack reported on its own | +2.687 ns, slow corner | route-2, check-loop |
 | throughput inside a burst | at least 1.0 sample a cycle | 1.0 | bench, test=workload |
-| output bit-exact with the model | every beat | 12 of 12 runs pass on RTL | bench |
-| stimulus bus, port to port | 3 cycles, every bit | 3 cycles on RTL | bench, test=stim_bus |
-| outline | 3:2, 54% utilization | 2,294.22 x 1,529.48 um, 54% at floorplan | runs/place-2.rst |
-| static IR drop | 3% per rail | 1.3% estimate, default activity | runs/place-2.rst |
-| hold, both corners | 50 ps uncertainty | not yet timed | |
-| clock trees, routing, DRC, LVS | clean | not yet run | |
+| cleaned stream bit-exact with the model | every beat, across blanking edges | 12 of 12 runs on RTL, synthesized and final netlists | bench, gatesim |
+| stimulus bus, port to port | 3 cycles, equal for every bit | 3 cycles on all 129 bits, pins at equal x | route-2, check-stim |
+| clock trees | within 150 ps of each other | 99 ps apart at slow, 71 ps at fast | route-2, check-clock-trees |
+| outline | 3:2, 54% utilization | 2,294.22 x 1,529.48 um, 54.1% at the floorplan, 62.1% routed | check-util, placement |
+| static IR drop | 3% per rail | 0.31% (3.7 mV) at 53.8 mW of workload power | full-2, ir and power |
+| layers | signals Metal1 to Metal5, nothing on TopMetal2 | 3.50 m of signal wire on Metal2 to Metal5 | route-2, routing |
+| DRC, LVS | clean | LVS clean, DRC 4 markers of NW.b1 | full-2, drc and lvs |
+| full scan | every flop | 7,201 flops on 8 chains, shift simulated | route-2, check-scan |
 
 ## Status
 
@@ -34,12 +42,14 @@ Closed: the specification, interface and design review; the full-size RTL;
 the bit-exact model and the twelve-run testbench; coverage (99.5% of lines,
 98% of branches) and mutants (26 of 30, bar 26); unit benches for the tick
 wrap and the two-multiplier setting; the four-state reset check; the
-constraints for both modes; the flow through detailed placement with its
-floorplan and scan checks.
+constraints for both modes; the flow to GDS with clock trees, routing and an
+ECO stage; the project's own checks (scan shift, stimulus bus, loop slack,
+tree balance, utilization).
 
-Open: clock trees, routing, GDS and a whole sign-off run; gate-level
-simulation; the project's own netlist checks (scan shift, stimulus bus
-latency, tree skew).
+Open: the rtl check (the likely cause is a synchronizer that synthesis merged
+with another, see runs/route-2.rst); DRC rule NW.b1 at the SRAM clock pins;
+the hand-off views have been written by their scripts but not yet checked
+against the layout.
 
 ## Known weaknesses
 
@@ -69,8 +79,11 @@ control logic. The survivors were analysed by reading the RTL, not by proof:
 
 | command | what it does |
 |---|---|
-| `make ci` | model tests, vector check, unit benches, X check, `signoff run --only lock,design,bench,mutants,coverage`, flow through global placement with its checks and `signoff run --early` |
-| `make flow` | synthesis to detailed placement in build/flow/arf |
+| `make ci` | model tests, vector check, unit benches, X check, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, and `signoff run --early` |
+| `make flow` | synthesis to GDS in build/flow/arf, with timing at both corners |
+| `make checks` | the project's own checks on the final database |
+| `make handoff` | GDS, LEF, slow and fast Liberty, netlist, SPEF and SDC in build/handoff |
+| `make signoff` | the flow from a clean checkout, the hand-off views, `signoff run` whole and the project's own checks |
 | `python3 model/gen_vectors.py` | regenerates the bench vectors in tests/cases |
 
 build/ is meant to be a link to a folder outside the checkout (for example
