@@ -14,7 +14,9 @@ edges aligned, because paths between them are timed as synchronous
 single-cycle paths and carry no synchronizer. Both pins sit side by side on the
 north edge, and the block balances the fabric tree to the core tree within
 150 ps. The top must deliver the two clocks to the pins with the same
-insertion delay, within its own share of that skew.
+insertion delay, within its own share of that skew. The block's own insertion
+delay from the pins to its registers is about 2.3 ns at the slow corner and
+1.0 ns at the fast corner (run route-2).
 
 ``clk_core`` is shared with the stimulation controller, whose 128-bit pattern
 bus crosses the block with exactly three register stages on every bit.

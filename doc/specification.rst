@@ -355,6 +355,15 @@ them are synchronous single-cycle paths, timed from each launch edge to the next
 capture edge. The clock pins stand side by side on the north edge, and the
 fabric tree's insertion delay is matched to the core tree's within 150 ps.
 
+Both trees run from the north edge down the central column, with at most
+eight loads on every clock net because of the kit's fanout limit. Clock gate
+groups that come out early are padded to a common insertion delay, and the
+fabric tree's root is delayed until its mean matches the core tree's. The
+eight SRAM clock pins are driven by their own chains of buffers from the
+``clk_core`` pin and lead their capture flops by 0.7 to 1.5 ns at the slow
+corner. That moves margin from the SRAMs' input paths, which have about 5 ns
+to spare, to their read paths.
+
 Resets
 ~~~~~~
 
