@@ -47,7 +47,7 @@ ECO stage; the project's own checks (scan shift, stimulus bus, loop slack,
 tree balance, utilization).
 
 Open: the rtl check (the likely cause is a synchronizer that synthesis merged
-with another, see runs/route-2.rst); DRC rule NW.b1 at the SRAM clock pins;
+with another, see the run record route-2); DRC rule NW.b1 at the SRAM clock pins;
 the hand-off views have been written by their scripts but not yet checked
 against the layout.
 
@@ -99,9 +99,8 @@ present.
 
 ## Documents
 
-doc/specification.rst is the specification, doc/interface.rst the ports and
-registers, doc/integration.rst the integration notes and doc/design_review.rst
-the review table. runs/ holds the run table and records. The fixed-point
-conventions (full-precision intermediates, one rounding step, saturation) follow
-the standards discussion "Review of Package Declaration of fixed_pkg" on the
-VHDL fixed-point package.
+The specification, the interface specification, the integration notes and the
+design review table are in doc/, and the run table with a record of each run
+that decided something is in runs/. The fixed-point conventions (full-precision
+intermediates, one rounding step, saturation) follow the standards discussion
+"Review of Package Declaration of fixed_pkg" on the VHDL fixed-point package.
