@@ -471,8 +471,9 @@ Pipeline
 --------
 
 The moment loop closes on itself in one cycle. Inside the loop each moment is
-held in carry-save form, a sum and a carry of 31 bits each
-(``moment_sum_q``, ``moment_carry_q``). Arithmetic modulo 2^31 is exact for
+held in carry-save form, a sum of 31 bits (``moment_sum_q``) and a carry
+whose lowest bit is always zero, so that only its bits 30:1 are held
+(``moment_carry_q``). Arithmetic modulo 2^31 is exact for
 every moment, and narrower pairs would be sign-extended wrongly. The loop path
 from these registers back to themselves is a source select (the registers, the
 burst-start load, or zero), the carry-save recombination of up to 13 operands
@@ -563,3 +564,4 @@ vertical straps across the whole block (the block's supply pins), and Metal5
 horizontal straps over each macro that join its Metal4 VDD, VDDARRAY and VSS
 stripes. Signals use Metal1 to Metal5, and nothing is drawn on TopMetal2. The
 static drop limit is 3% of the supply on each rail.
+

@@ -125,7 +125,8 @@ module arf_moment_loop #(
   logic [30:0]     next_carry [4];
   logic            loop_clk;
   logic [30:0]     moment_sum_q [4];
-  logic [30:0]     moment_carry_q [4];
+  // a carry row's lowest bit is always zero, so only bits 30:1 are held
+  logic [30:1]     moment_carry_q [4];
 
   logic [30:0]     resolved [4];
   logic            resolve_clk;
@@ -379,7 +380,7 @@ module arf_moment_loop #(
   for (genvar order = 0; order < 4; order++) begin : g_source
     assign source_sum[order] = (moment_sum_q[order] & {31{stage_select_regs[6]}})
                              | (load_value[order] & {31{stage_select_load[6]}});
-    assign source_carry[order] = moment_carry_q[order] & {31{stage_select_regs[6]}};
+    assign source_carry[order] = {moment_carry_q[order], 1'b0} & {31{stage_select_regs[6]}};
   end
 
   arf_csa_tree #(
@@ -433,13 +434,13 @@ module arf_moment_loop #(
   always_ff @(posedge loop_clk) begin
     for (int order = 0; order < 4; order++) begin
       moment_sum_q[order] <= next_sum[order];
-      moment_carry_q[order] <= next_carry[order];
+      moment_carry_q[order] <= next_carry[order][30:1];
     end
   end
 
   // resolve
   for (genvar order = 0; order < 4; order++) begin : g_resolve
-    assign resolved[order] = stage_from_load[7] ? load_value[order] : moment_sum_q[order] + moment_carry_q[order];
+    assign resolved[order] = stage_from_load[7] ? load_value[order] : moment_sum_q[order] + {moment_carry_q[order], 1'b0};
   end
 
   arf_clock_gate u_resolve_gate (

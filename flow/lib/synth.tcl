@@ -49,6 +49,13 @@ set stream [open $results/1_unit_area.tcl w]
 puts $stream [list set unit_area $unit_area]
 close $stream
 
+# every register stays as written, so that the netlist keeps the RTL's registers one for one. Flat
+# synthesis otherwise merges equal registers, which drove the odd moment store's enables from the
+# even store's strip across the die and joined the two synchronizers of rst_fabric_n into one, and
+# drops register bits that hold a constant, such as the low bit of each carry-save carry row.
+yosys proc
+setattr -set keep 1 t:\$*dff*
+
 synth -top $design -flatten -run :fine
 # parallel prefix carries in place of ripple carries
 synth -top $design -run fine: -extra-map +/choices/kogge-stone.v
