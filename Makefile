@@ -95,14 +95,14 @@ cts: detail-place
 	@$(STAMP) $(STAMPS)/10_cts --log $(LOGS)/10_cts.log \
 		--inputs $(OPEN) flow/lib/cts.tcl flow/lib/clock.tcl flow/lib/reports.tcl flow/arf/clock.tcl $(RESULTS)/8_place.odb \
 		--outputs $(RESULTS)/10_cts.odb $(REPORTS)/10_cts.txt -- $(OPENROAD) flow/lib/cts.tcl
-	@grep -E "^(wns|tns|hold|moment)|^clock trees" $(REPORTS)/10_cts.txt
+	@grep -E "^(wns|tns|hold|moment|sram)|^clock trees" $(REPORTS)/10_cts.txt
 
 # detailed routing starts only from a global route without overflow and with setup nearly met
 global-route: cts
 	@$(STAMP) $(STAMPS)/11_global_route --log $(LOGS)/11_global_route.log \
 		--inputs $(OPEN) flow/lib/global_route.tcl flow/lib/clock.tcl flow/lib/reports.tcl $(RESULTS)/10_cts.odb \
 		--outputs $(RESULTS)/11_global_route.odb $(REPORTS)/11_global_route.txt -- $(OPENROAD) flow/lib/global_route.tcl
-	@grep -E "^(wns|tns|hold|moment|overflow)" $(REPORTS)/11_global_route.txt
+	@grep -E "^(wns|tns|hold|moment|sram|overflow)" $(REPORTS)/11_global_route.txt
 
 # the routing congestion map, drawn before detailed routing; the heat map is filled only with the GUI
 congestion-map: global-route
@@ -124,15 +124,24 @@ route-extract: detail-route
 		--inputs $(OPEN) flow/lib/extract.tcl $(RESULTS)/12_route.odb \
 		--outputs $(RESULTS)/12_route_slow.spef $(RESULTS)/12_route_fast.spef -- $(OPENROAD) flow/lib/extract.tcl
 
+# two rounds of repair on the routed block, each from parasitics extracted after the one before
 eco: route-extract
-	@$(STAMP) $(STAMPS)/14_eco --log $(LOGS)/14_eco.log \
-		--inputs $(OPEN) flow/lib/eco.tcl flow/lib/reports.tcl flow/arf/eco.tcl $(RESULTS)/12_route.odb \
+	@ECO_START=12_route ECO_END=14_eco $(STAMP) $(STAMPS)/14_eco --log $(LOGS)/14_eco.log \
+		--inputs $(OPEN) flow/lib/eco.tcl flow/lib/clock.tcl flow/lib/reports.tcl flow/arf/eco.tcl $(RESULTS)/12_route.odb \
 			$(RESULTS)/12_route_slow.spef $(RESULTS)/12_route_fast.spef \
-		--outputs $(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.v -- $(OPENROAD) flow/lib/eco.tcl
+		--outputs $(RESULTS)/14_eco.odb $(RESULTS)/14_eco.def $(RESULTS)/14_eco.v -- $(OPENROAD) flow/lib/eco.tcl
 	@grep "^eco:" $(LOGS)/14_eco.log
+	@EXTRACT_ODB=$(RESULTS)/14_eco.odb $(STAMP) $(STAMPS)/14_eco_extract --log $(LOGS)/14_eco_extract.log \
+		--inputs $(OPEN) flow/lib/extract.tcl $(RESULTS)/14_eco.odb \
+		--outputs $(RESULTS)/14_eco_slow.spef $(RESULTS)/14_eco_fast.spef -- $(OPENROAD) flow/lib/extract.tcl
+	@ECO_START=14_eco ECO_END=final $(STAMP) $(STAMPS)/15_eco --log $(LOGS)/15_eco.log \
+		--inputs $(OPEN) flow/lib/eco.tcl flow/lib/clock.tcl flow/lib/reports.tcl flow/arf/eco.tcl $(RESULTS)/14_eco.odb \
+			$(RESULTS)/14_eco_slow.spef $(RESULTS)/14_eco_fast.spef \
+		--outputs $(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.v -- $(OPENROAD) flow/lib/eco.tcl
+	@grep "^eco:" $(LOGS)/15_eco.log
 
 final-extract: eco
-	@EXTRACT_ODB=$(RESULTS)/final.odb $(STAMP) $(STAMPS)/15_final_extract --log $(LOGS)/15_final_extract.log \
+	@EXTRACT_ODB=$(RESULTS)/final.odb $(STAMP) $(STAMPS)/16_final_extract --log $(LOGS)/16_final_extract.log \
 		--inputs $(OPEN) flow/lib/extract.tcl $(RESULTS)/final.odb \
 		--outputs $(RESULTS)/final_slow.spef $(RESULTS)/final_fast.spef -- $(OPENROAD) flow/lib/extract.tcl
 
@@ -140,12 +149,12 @@ final-extract: eco
 timing: final-extract
 	@for sdc in $(MODE_SDC); do \
 		mode=$$(basename $$sdc .sdc); \
-		TIMING_ODB=$(RESULTS)/final.odb TIMING_REPORT=$(REPORTS)/16_timing_$$mode.txt SDC_FILE=$$sdc \
-			$(STAMP) $(STAMPS)/16_timing_$$mode --log $(LOGS)/16_timing_$$mode.log \
+		TIMING_ODB=$(RESULTS)/final.odb TIMING_REPORT=$(REPORTS)/17_timing_$$mode.txt SDC_FILE=$$sdc \
+			$(STAMP) $(STAMPS)/17_timing_$$mode --log $(LOGS)/17_timing_$$mode.log \
 			--inputs $(OPEN) flow/lib/timing.tcl flow/lib/reports.tcl $(RESULTS)/final.odb \
 				$(RESULTS)/final_slow.spef $(RESULTS)/final_fast.spef \
-			--outputs $(REPORTS)/16_timing_$$mode.txt -- $(OPENROAD) flow/lib/timing.tcl || exit 1; \
-		grep -E "^(mode|wns|tns|hold|moment)|^clock trees" $(REPORTS)/16_timing_$$mode.txt; \
+			--outputs $(REPORTS)/17_timing_$$mode.txt -- $(OPENROAD) flow/lib/timing.tcl || exit 1; \
+		grep -E "^(mode|wns|tns|hold|moment|sram)|^clock trees" $(REPORTS)/17_timing_$$mode.txt; \
 	done
 
 KIT_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(PLATFORM)/gds/$(macro).gds)
@@ -153,7 +162,7 @@ KIT_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(PLATFO
 SRAM_PLACEHOLDERS := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 gds: eco
-	@$(STAMP) $(STAMPS)/17_gds --log $(LOGS)/17_gds.log \
+	@$(STAMP) $(STAMPS)/18_gds --log $(LOGS)/18_gds.log \
 		--inputs flow/lib/stream_gds.py $(RESULTS)/final.def $(KIT_GDS) $(MACRO_LEFS) $(KIT_FILES) \
 		--outputs $(RESULTS)/final.gds \
 		-- $(PYTHON_EXE) flow/lib/stream_gds.py $(RESULTS)/final.def $(RESULTS)/final.gds --top $(DESIGN) \
@@ -162,16 +171,16 @@ gds: eco
 			--gds $(KIT_GDS) --allow-empty '$(SRAM_PLACEHOLDERS)'
 
 final-picture: gds
-	@$(STAMP) $(STAMPS)/17_gds_png --inputs scripts/layout_png.py $(RESULTS)/final.gds \
+	@$(STAMP) $(STAMPS)/18_gds_png --inputs scripts/layout_png.py $(RESULTS)/final.gds \
 		--outputs $(REPORTS)/arf_final.png \
 		-- $(PYTHON_EXE) scripts/layout_png.py $(RESULTS)/final.gds $(REPORTS)/arf_final.png \
 			--layer-properties $(PLATFORM)/sg13g2.lyp
 
 # the figures of every stage in one file
 summary: timing
-	@grep -H -E "^(wns|tns|hold|moment|overflow|router|antenna|cells|cell_area|utilization)|^clock trees" \
+	@grep -H -E "^(wns|tns|hold|moment|sram|overflow|router|antenna|cells|cell_area|utilization)|^clock trees|registers, insertion" \
 		$(REPORTS)/8_place.txt $(REPORTS)/10_cts.txt $(REPORTS)/11_global_route.txt $(REPORTS)/12_route.txt \
-		$(REPORTS)/16_timing_arf_func.txt $(REPORTS)/16_timing_arf_shift.txt | sed 's|$(REPORTS)/||' > $(REPORTS)/summary.txt
+		$(REPORTS)/17_timing_arf_func.txt $(REPORTS)/17_timing_arf_shift.txt | sed 's|$(REPORTS)/||' > $(REPORTS)/summary.txt
 
 # hand-off views: each Liberty view comes from a session with its corner alone
 HANDOFF := build/handoff
@@ -179,22 +188,29 @@ HANDOFF := build/handoff
 handoff: gds timing
 	@mkdir -p $(HANDOFF)
 	@for corner in slow fast; do \
-		VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) $(STAMP) $(STAMPS)/18_view_$$corner --log $(LOGS)/18_view_$$corner.log \
+		VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) $(STAMP) $(STAMPS)/19_view_$$corner --log $(LOGS)/19_view_$$corner.log \
 			--inputs $(OPEN) flow/lib/timing_view.tcl $(RESULTS)/final.odb $(RESULTS)/final_$$corner.spef \
 			--outputs $(HANDOFF)/$(DESIGN)_$$corner.lib -- $(OPENROAD) flow/lib/timing_view.tcl || exit 1; \
 	done
-	@HANDOFF_DIR=$(HANDOFF) $(STAMP) $(STAMPS)/18_abstract --log $(LOGS)/18_abstract.log \
+	@HANDOFF_DIR=$(HANDOFF) $(STAMP) $(STAMPS)/19_abstract --log $(LOGS)/19_abstract.log \
 		--inputs $(OPEN) flow/lib/abstract.tcl $(RESULTS)/final.odb \
 		--outputs $(HANDOFF)/$(DESIGN).lef -- $(OPENROAD) flow/lib/abstract.tcl
 	cp $(RESULTS)/final.gds $(HANDOFF)/$(DESIGN).gds
 	cp $(RESULTS)/final.v $(HANDOFF)/$(DESIGN).v
 	cp $(RESULTS)/final_slow.spef $(HANDOFF)/$(DESIGN)_slow.spef
 	cp $(RESULTS)/final_fast.spef $(HANDOFF)/$(DESIGN)_fast.spef
-	cp $(MODE_SDC) $(REPORTS)/16_timing_arf_func.txt $(HANDOFF)/
+	cp $(MODE_SDC) $(REPORTS)/17_timing_arf_func.txt $(HANDOFF)/
 
-# the whole flow from a clean checkout, then sign-off and the project's own checks
-signoff: flow handoff checks
-	signoff run signoff/arf.toml --out build/signoff/arf -j $(SIGNOFF_JOBS)
+# the whole flow from a clean checkout, then sign-off and the project's own checks. Every part runs
+# even after one of them has failed, and the target fails at the end.
+signoff: flow handoff
+	@failed=""; \
+	signoff run signoff/arf.toml --out build/signoff/arf -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
+	for target in checks check-handoff xprop; do \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL$$failed"; exit 1; fi; \
+	echo "make signoff: every part ran; the sign-off verdict is the last line of its run above"
 
 picture: detail-place
 	@$(STAMP) $(STAMPS)/8_place_png --inputs scripts/layout_png.py scripts/check_floorplan.py $(RESULTS)/8_place.def \

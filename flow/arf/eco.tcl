@@ -1,11 +1,28 @@
-# the last setup and hold misses of the routed block, repaired in place with the extracted parasitics
+# the last misses of the routed block, repaired in place with the extracted parasitics
+
+# registers whose clock pin slews more than the limit at the slow corner. The tree builder hangs a
+# few flops on inner nets of its trees, at the end of long wires: one read 0.24 ns here, which was
+# 187 ps at the typical corner against its limit of 150 ps.
+set clock_pin_slew 0.18
+
+proc slow_clock_pins {limit} {
+    set found {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock] || [get_property $pin slew_max] <= $limit} continue
+        lappend found [$inst findITerm [get_property $pin lib_pin_name]]
+    }
+    return $found
+}
 
 proc eco_needed {} {
-    global setup_margin hold_margin
+    global clock_pin_slew
     set setup [sta::worst_slack -max]
     set hold [sta::worst_slack -min]
-    puts [format "eco: worst setup %.3f ns, worst hold %.3f ns" $setup $hold]
-    return [expr {$setup < 0.0 || $hold < 0.0}]
+    set slow_pins [llength [slow_clock_pins $clock_pin_slew]]
+    puts [format "eco: worst setup %.3f ns, worst hold %.3f ns, %d clock pins over %.2f ns of slew" \
+        $setup $hold $slow_pins $clock_pin_slew]
+    return [expr {$setup < 0.0 || $hold < 0.0 || $slow_pins}]
 }
 
 # pins and places of every net, to find the nets that the repair touched
@@ -35,6 +52,14 @@ foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMas
 
 remove_fillers
 global_route -start_incremental
+
+# each slow clock pin gets a leaf buffer beside it; insert_buffer divides by zero until the
+# legalizer has run once in the session
+detailed_placement
+foreach iterm [slow_clock_pins $clock_pin_slew] {
+    buffer_pins [$iterm getNet] [list $iterm] leaf
+}
+
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
@@ -59,7 +84,7 @@ dict for {name pins} $after {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     incr rerouted
 }
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 set added [llength [lmap inst [$block getInsts] { expr {[dict exists $masters [$inst getName]] ? [continue] : $inst} }]]
 set resized [llength [dict keys [dict filter $masters script {name master} {
     set inst [$block findInst $name]
@@ -67,8 +92,7 @@ set resized [llength [dict keys [dict filter $masters script {name master} {
 }]]]
 puts "eco: $added cells added, $resized resized, $rerouted nets rerouted"
 
-detailed_route -output_drc $reports/14_eco_drc.rpt \
-    -droute_end_iter $route_iterations -verbose 1
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+route_and_repair_antennas $reports/${end}_drc.rpt

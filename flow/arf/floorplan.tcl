@@ -49,7 +49,9 @@ dict for {band units} $band_units {
     }
 }
 set strip_height [expr {$strip_rows * $row_height}]
-set band_floor [expr {2.0 * ($strip_height + $pin_edge_halo) + 4 * $row_height}]
+# eight free rows between the two strips of band 1 take the hold buffers of the strips' scan paths;
+# with four, legalization after hold repair failed beside ring bank 0 (DPL-0036)
+set band_floor [expr {2.0 * ($strip_height + $pin_edge_halo) + 8 * $row_height}]
 set north_y [snap [expr {$core_y2 - $ring_height}] $row_height $core_y1]
 set south_y $core_y1
 set free [expr {$north_y - $south_y - 2.0 * $ring_height - $store_height - $macro_gap}]

@@ -23,7 +23,8 @@ set aspect 1.5
 set core_margin 20.16
 set macro_gap 5.04
 set macro_halo 10.0
-set pin_edge_halo 1.0
+# 2 um along the pin edge keeps the first row's n-well 1.8 um from the macros' own (NW.b1)
+set pin_edge_halo 2.0
 set strip_rows 8
 set band_units {
     band1 {u_ring_writer u_ring}
@@ -88,7 +89,8 @@ set sram_lane_spacing 250.0
 set balance_percentile 0.85
 set balance_tolerance 0.05
 set balance_passes 6
-set clock_tree_match 0.05
+# the fabric root stops 50 to 150 ps early, since routing delays the long fabric trunk by about 0.1 ns more
+set clock_tree_match 0.15
 set fabric_delay_limit 20
 
 # timing repair; the slew limit is the flow's own and keeps weak port buffers from driving long nets

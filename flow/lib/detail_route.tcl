@@ -10,20 +10,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-detailed_route -output_drc $reports/12_route_drc.rpt \
-    -droute_end_iter $route_iterations -verbose 1
-
-# each round of diodes reroutes the nets they join; the fill makes way for them and comes back after
-set round 0
-while {[check_antennas -report_file $reports/12_antennas_$round.txt] && $round < $antenna_iterations} {
-    remove_fillers
-    repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_ratio_margin
-    filler_placement $fill_cells
-    global_connect
-    detailed_route -output_drc $reports/12_route_drc.rpt \
-        -droute_end_iter $route_iterations -verbose 1
-    incr round
-}
+route_and_repair_antennas $reports/12_route_drc.rpt
 
 # the database and DEF are written before any extraction, which drops the router's patches
 save_stage 12_route

@@ -17,11 +17,12 @@ proc overflow {report} {
 }
 
 # repairs outside the incremental window and only legalization inside it, since the resizer
-# stops with EST-0104 when it starts within the window
+# stops with EST-0104 when it starts within the window. Congestion is allowed here because the
+# whole route at the end decides the overflow.
 proc reroute_moved {} {
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
 }
 
 proc repair_and_reroute {} {

@@ -38,6 +38,22 @@ proc save_stage {name} {
     write_db $results/$name.odb
 }
 
+# detailed routing, then rounds of diodes until no antenna violation is left; the fill makes way
+# for the diodes and comes back after each round
+proc route_and_repair_antennas {drc_report} {
+    global route_iterations antenna_iterations antenna_cell antenna_ratio_margin fill_cells
+    detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
+    set round 0
+    while {[check_antennas] && $round < $antenna_iterations} {
+        remove_fillers
+        repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_ratio_margin
+        filler_placement $fill_cells
+        global_connect
+        detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
+        incr round
+    }
+}
+
 proc dbu {microns} {
     return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }

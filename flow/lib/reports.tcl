@@ -63,6 +63,8 @@ proc report_timing_summary {} {
     set loop_paths [find_timing_paths -from $loop_registers -to $loop_registers -path_delay max -sort_by_slack -scenes slow]
     if {![llength $loop_paths]} { error "no path from the moment registers back to themselves" }
     set loop_slack [sta::time_sta_ui [[lindex $loop_paths 0] slack]]
+    set read_paths [find_timing_paths -from [get_cells *u_macro] -path_delay max -sort_by_slack -scenes slow]
+    set read_slack [sta::time_sta_ui [[lindex $read_paths 0] slack]]
     puts [format "wns_slow_ns %.3f" [sta::worst_slack -max -corner slow]]
     puts [format "tns_slow_ns %.3f" [sta::total_negative_slack -max -corner slow]]
     puts [format "wns_fast_ns %.3f" [sta::worst_slack -max -corner fast]]
@@ -70,6 +72,7 @@ proc report_timing_summary {} {
     puts [format "hold_fast_ns %.3f" [sta::worst_slack -min -corner fast]]
     puts [format "hold_tns_ns %.3f" [sta::total_negative_slack -min]]
     puts [format "moment_loop_slack_ns %.3f" $loop_slack]
+    puts [format "sram_read_slack_ns %.3f" $read_slack]
 }
 
 proc report_timing_paths {} {
