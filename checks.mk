@@ -43,3 +43,15 @@ check-cases:
 	$(CHECK_PYTHON) scripts/check_cases.py --odb $(CHECK_ODB) --placed $(CHECK_PLACED_ODB) \
 		--floorplan $(CHECK_FLOORPLAN_ODB) --chains $(CHECK_CHAINS) --threads $(CHECK_THREADS) \
 		--out $(CHECKS_DIR)/cases
+
+CHECK_HANDOFF ?= build/handoff
+
+.PHONY: check-handoff check-handoff-cases
+
+check-handoff:
+	PYTHON_EXE=$(PYTHON_EXE) $(CHECK_PYTHON) scripts/check_handoff.py --handoff $(CHECK_HANDOFF) --out $(CHECKS_DIR)/handoff
+
+# bad copies of the hand-off views, each of which must fail for its own reason
+check-handoff-cases:
+	PYTHON_EXE=$(PYTHON_EXE) $(CHECK_PYTHON) tests/handoff/run_cases.py --handoff $(CHECK_HANDOFF) \
+		--out $(CHECKS_DIR)/handoff_cases
