@@ -88,6 +88,7 @@ module arf_burst_seq #(
   logic [4:0]  refill_q;
   logic [3:0]  ahead_q;
   logic [15:0] vector_q;
+  logic        blanked_q;
   logic        updated_q;
   logic        emitting_q;
   logic [1:0]  kind_q;
@@ -229,7 +230,7 @@ module arf_burst_seq #(
 
   // op decode
   assign full = refill_q == 5'd31;
-  assign blanked_entry = vector_q[entry_q];
+  assign blanked_entry = blanked_q;
   assign fit_form = fit_enabled_q & ~bypass_q & ~fabric_reset;
 
   always_comb begin
@@ -351,6 +352,7 @@ module arf_burst_seq #(
     if (!rst_n) begin
       active_q <= 1'b0;
       entry_q <= 4'd0;
+      blanked_q <= 1'b0;
       refill_q <= 5'd0;
       ahead_q <= 4'd15;
       updated_q <= 1'b0;
@@ -360,6 +362,7 @@ module arf_burst_seq #(
     end else if (burst_load) begin
       active_q <= 1'b1;
       entry_q <= 4'd0;
+      blanked_q <= stage_vector_q[0];
       refill_q <= stage_first_frame_q ? 5'd0 : stored_refill;
       ahead_q <= stage_first_frame_q ? 4'd15 : stored_ahead;
       updated_q <= 1'b0;
@@ -393,8 +396,11 @@ module arf_burst_seq #(
         distance_q <= distance_q - 5'd1;
       end
 
+      // the next entry's blanking bit is selected here, which keeps the 16-way select off the
+      // issue path
       if (entry_done) begin
         entry_q <= entry_q + 4'd1;
+        blanked_q <= vector_q[4'(entry_q + 4'd1)];
         if (entry_q == 4'd15) begin
           active_q <= 1'b0;
         end
@@ -464,6 +470,8 @@ module arf_burst_seq #(
     issue_read_bank <= {leave_bank, emit_bank, enter_bank};
     issue_read_row <= {arf_slot_row(leave_slot), arf_slot_row(emit_slot), arf_slot_row(enter_slot)};
   end
+
+  a_blanked: assert property (@(posedge clk) disable iff (!rst_n) !active_q || blanked_q == vector_q[entry_q]);
 
   // the ahead count is kept only as a check of the refill count
   a_ahead: assert property (@(posedge clk) disable iff (!rst_n) !(issue && !emitting_q) || ahead_q == ((refill_q < 5'd15) ? 4'(5'd15 - refill_q) : 4'd0));

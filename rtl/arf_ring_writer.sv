@@ -62,6 +62,10 @@ module arf_ring_writer (
   logic [3:0]  tick_q;
   logic [5:0]  group_q;
   logic [5:0]  slot;
+  logic [1:0]  next_frame_slot;
+  logic [5:0]  next_slot;
+  logic [2:0]  slot_bank_q;
+  logic [2:0]  slot_row_q;
   logic [1:0]  ahead;
   logic        group_done;
   logic        paced;
@@ -160,6 +164,8 @@ module arf_ring_writer (
 
   // pacing against the moment loop
   assign slot = {frame_slot_q, tick_q};
+  assign next_frame_slot = (tick_q != 4'd15) ? frame_slot_q : (frame_slot_q == 2'd2) ? 2'd0 : frame_slot_q + 2'd1;
+  assign next_slot = {next_frame_slot, 4'(tick_q + 4'd1)};
 
   always_comb begin
     case ({frame_slot_q, loop_frame_slot})
@@ -179,8 +185,8 @@ module arf_ring_writer (
     endcase
   end
 
-  assign write_bank = arf_slot_bank(slot);
-  assign write_address = {arf_slot_row(slot), group_q};
+  assign write_bank = slot_bank_q;
+  assign write_address = {slot_row_q, group_q};
   assign bank_free = ~read_busy[write_bank];
   assign can_write = paced & bank_free;
 
@@ -201,6 +207,8 @@ module arf_ring_writer (
       filling_q <= 1'b0;
       frame_slot_q <= 2'd0;
       tick_q <= 4'd0;
+      slot_bank_q <= 3'd0;
+      slot_row_q <= 3'd0;
       group_q <= 6'd0;
     end else begin
       if (write_beat & head_first) begin
@@ -219,11 +227,12 @@ module arf_ring_writer (
         group_q <= group_q + 6'd1;
       end
 
+      // bank and row of the next slot are decoded here, which keeps the modulo off the write path
       if (tick_done) begin
         tick_q <= tick_q + 4'd1;
-        if (tick_q == 4'd15) begin
-          frame_slot_q <= (frame_slot_q == 2'd2) ? 2'd0 : frame_slot_q + 2'd1;
-        end
+        frame_slot_q <= next_frame_slot;
+        slot_bank_q <= arf_slot_bank(next_slot);
+        slot_row_q <= arf_slot_row(next_slot);
       end
     end
   end
@@ -266,6 +275,7 @@ module arf_ring_writer (
   assign unread = (group_q >= loop_group) ? ((frame_slot_q == oldest_slot) & (tick_q != 4'd0)) | (frame_slot_q == previous_slot)
                                           : (frame_slot_q == previous_slot) & (tick_q != 4'd0);
 
+  a_slot_decode: assert property (@(posedge clk) disable iff (!rst_n) slot_bank_q == arf_slot_bank(slot) && slot_row_q == arf_slot_row(slot));
   a_bank_free: assert property (@(posedge clk) disable iff (!rst_n) !write_valid || !read_busy[write_bank]);
   a_unread_slot: assert property (@(posedge clk) disable iff (!rst_n) !write_valid || !unread);
 
