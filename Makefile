@@ -205,7 +205,7 @@ handoff: gds timing
 # even after one of them has failed, and the target fails at the end.
 signoff: flow handoff
 	@failed=""; \
-	signoff run signoff/arf.toml --out build/signoff/arf -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
+	signoff run signoff/arf.toml -D results=$(RESULTS) --out build/signoff/arf -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
 	for target in checks check-handoff xprop; do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \

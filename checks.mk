@@ -1,4 +1,4 @@
-CHECK_RESULTS ?= build/flow/arf/results
+CHECK_RESULTS ?= $(RESULTS)
 CHECK_ODB ?= $(CHECK_RESULTS)/final.odb
 CHECK_PLACED_ODB ?= $(CHECK_RESULTS)/8_place.odb
 CHECK_FLOORPLAN_ODB ?= $(CHECK_RESULTS)/3_floorplan.odb
