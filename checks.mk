@@ -28,11 +28,12 @@ check-stim:
 
 check-loop:
 	$(CHECK_PYTHON) scripts/check_loop.py --odb $(CHECK_ODB) --sdc constraints/arf_func.sdc \
-		--threads $(CHECK_THREADS) --out $(CHECKS_DIR)/loop
+		--spef $(CHECK_RESULTS)/final_slow.spef --require-extracted --threads $(CHECK_THREADS) --out $(CHECKS_DIR)/loop
 
 check-clock-trees:
 	$(CHECK_PYTHON) scripts/check_clock_trees.py --odb $(CHECK_ODB) \
 		--sdc func=constraints/arf_func.sdc --sdc shift=constraints/arf_shift.sdc \
+		--spef slow=$(CHECK_RESULTS)/final_slow.spef --spef fast=$(CHECK_RESULTS)/final_fast.spef --require-extracted \
 		--threads $(CHECK_THREADS) --out $(CHECKS_DIR)/clock_trees
 
 check-util:

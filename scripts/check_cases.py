@@ -34,6 +34,11 @@ CASES = (
          ("--sdc", f"func={FUNC_SDC}", "--sdc", f"shift={SHIFT_SDC}"), "differ by more than 150 ps"),
     Case("clock_trees_slew_limit", "check_clock_trees.py", "tree", None,
          ("--sdc", "func=tests/netlist/clock_slew_limit.sdc", "--sdc", f"shift={SHIFT_SDC}"), "clock pins over"),
+    Case("clock_trees_spef_missing", "check_clock_trees.py", "tree", None,
+         ("--sdc", f"func={FUNC_SDC}", "--sdc", f"shift={SHIFT_SDC}", "--spef", "slow=build/checks/no_such.spef",
+          "--require-extracted"), "extracted parasitics required"),
+    Case("loop_spef_missing", "check_loop.py", "tree", None,
+         ("--spef", "build/checks/no_such.spef", "--require-extracted"), "extracted parasitics required"),
     Case("util_wide_die", "check_util.py", "floorplan", "tests/netlist/util_wide_die.tcl", (), "off 3:2"),
 )
 

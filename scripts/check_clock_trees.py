@@ -7,7 +7,7 @@ import shlex
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from check_tools import ROOT, CheckFailed, guarded, openroad, report, require
+from check_tools import ROOT, CheckFailed, guarded, openroad, report, require, require_extracted
 
 NAME = "check-clock-trees"
 CLOCKS = ("clk_core", "clk_fabric")
@@ -20,8 +20,10 @@ def arguments():
     parser.add_argument("--odb", type=Path, required=True)
     parser.add_argument("--sdc", action="append", metavar="MODE=FILE",
                         help="constraints of each mode, the functional mode first")
-    parser.add_argument("--spef-dir", type=Path, default=ROOT / "build" / "signoff" / "arf" / "parasitics",
-                        help="CORNER.spef there is used when present and not older than the database")
+    parser.add_argument("--spef", action="append", metavar="CORNER=FILE",
+                        help="parasitics of the database at each corner; else an estimate")
+    parser.add_argument("--require-extracted", action="store_true",
+                        help="fail rather than estimate when the parasitics are missing or older than the database")
     parser.add_argument("--views", type=Path, default=ROOT / "build" / "flow" / "arf" / "views")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "checks" / "clock_trees")
     parser.add_argument("--threads", type=int, default=4)
@@ -47,6 +49,16 @@ def clock_path_slew_limits(sdc):
     return limits or None
 
 
+def spef_files(args):
+    files = {}
+    for entry in args.spef or []:
+        corner, _, path = entry.partition("=")
+        if corner not in CORNERS or not path:
+            raise CheckFailed(f"--spef {entry}: give CORNER=FILE with a corner of {', '.join(CORNERS)}")
+        files[corner] = Path(path).resolve()
+    return files
+
+
 def session(args, odb, mode, sdc, corner):
     out = (args.out / f"{mode}_{corner}").resolve()
     out.mkdir(parents=True, exist_ok=True)
@@ -54,7 +66,8 @@ def session(args, odb, mode, sdc, corner):
     log = out / "clock_trees.log"
     text = openroad(ROOT / "scripts" / "check_clock_trees.tcl", log, args.timeout, max(1, args.threads // 2),
                     CHECK_ODB=odb.resolve(), CHECK_SDC=sdc.resolve(), CHECK_CORNER=corner,
-                    CHECK_SPEF=(args.spef_dir / f"{corner}.spef").resolve(), CHECK_OUT=out,
+                    CHECK_SPEF=spef_files(args).get(corner, ""), CHECK_REQUIRE_SPEF=int(args.require_extracted),
+                    CHECK_OUT=out,
                     VIEWS_DIR=args.views.resolve())
     result = {"mode": mode, "corner": corner, "log": log, "insertion": {}, "network": {}}
     for match in re.finditer(r"^clock_network (\S+) tree_pins (\d+) sinks (\d+) largest_fanout (\d+)", text, re.M):
@@ -94,6 +107,9 @@ def check():
     for master in ("RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"):
         for view in ("slow_1p08V_125C", "fast_1p32V_m55C"):
             require(args.views / f"{master}_{view}.lib", "SRAM view")
+    if args.require_extracted:
+        for corner in CORNERS:
+            require_extracted(spef_files(args).get(corner), odb)
     main_mode = next(iter(modes))
     limits = {mode: clock_path_slew_limits(sdc) for mode, sdc in modes.items()}
     runs = [(mode, corner) for mode in modes for corner in CORNERS if mode == main_mode or limits[mode]]

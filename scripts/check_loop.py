@@ -5,7 +5,7 @@ import argparse
 import re
 from pathlib import Path
 
-from check_tools import ROOT, CheckFailed, guarded, openroad, report, require
+from check_tools import ROOT, CheckFailed, guarded, openroad, report, require, require_extracted
 
 NAME = "check-loop"
 
@@ -14,8 +14,9 @@ def arguments():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--odb", type=Path, required=True)
     parser.add_argument("--sdc", type=Path, default=ROOT / "constraints" / "arf_func.sdc")
-    parser.add_argument("--spef", type=Path, default=ROOT / "build" / "signoff" / "arf" / "parasitics" / "slow.spef",
-                        help="used when present and not older than the database")
+    parser.add_argument("--spef", type=Path, help="slow-corner parasitics of the database; else an estimate")
+    parser.add_argument("--require-extracted", action="store_true",
+                        help="fail rather than estimate when the parasitics are missing or older than the database")
     parser.add_argument("--views", type=Path, default=ROOT / "build" / "flow" / "arf" / "views")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "checks" / "loop")
     parser.add_argument("--threads", type=int, default=4)
@@ -36,11 +37,14 @@ def check():
     sdc = require(args.sdc, "constraints")
     for master in ("RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"):
         require(args.views / f"{master}_slow_1p08V_125C.lib", "SRAM view")
+    if args.require_extracted:
+        require_extracted(args.spef, odb)
     out = args.out.resolve()
     log = out / "loop.log"
     text = openroad(ROOT / "scripts" / "check_loop.tcl", log, args.timeout, args.threads,
                     CHECK_ODB=odb.resolve(), CHECK_SDC=sdc.resolve(), CHECK_CORNER="slow",
-                    CHECK_SPEF=args.spef.resolve(), VIEWS_DIR=args.views.resolve())
+                    CHECK_SPEF=args.spef.resolve() if args.spef else "",
+                    CHECK_REQUIRE_SPEF=int(args.require_extracted), VIEWS_DIR=args.views.resolve())
 
     slack = float(field(r"^loop_slack_ns (-?[0-9.]+)$", text, "loop slack", log))
     registers = int(field(r"^loop_registers (\d+)$", text, "loop register count", log))

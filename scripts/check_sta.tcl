@@ -62,7 +62,9 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} { incr routed }
 }
 set spef $::env(CHECK_SPEF)
-if {![file exists $spef]} {
+if {$spef eq ""} {
+    set reason "no extracted parasitics given"
+} elseif {![file exists $spef]} {
     set reason "no $spef"
 } elseif {!$routed} {
     set reason "the database is not routed"
@@ -74,6 +76,8 @@ if {![file exists $spef]} {
 if {$reason eq ""} {
     read_spef $spef
     puts "parasitics extracted $spef"
+} elseif {$::env(CHECK_REQUIRE_SPEF)} {
+    error "extracted parasitics required: $reason"
 } else {
     source $platform_dir/setRC.tcl
     estimate_parasitics -placement

@@ -66,6 +66,14 @@ def openroad(script, log, timeout, threads, **variables):
     return text
 
 
+def require_extracted(spef, odb):
+    """Fails unless the parasitics file exists and is not older than the database."""
+    if spef is None or not Path(spef).is_file():
+        raise CheckFailed(f"extracted parasitics required: {spef or 'none given'} not found")
+    if Path(spef).stat().st_mtime < Path(odb).stat().st_mtime:
+        raise CheckFailed(f"extracted parasitics required: {spef} is older than {odb}")
+
+
 def kit_models():
     pdk = environment_path("PDK_ROOT") / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
     return [require(pdk / name, "kit SRAM model") for name in SRAM_MODELS]
