@@ -60,7 +60,8 @@ foreach iterm [slow_clock_pins $clock_pin_slew] {
     buffer_pins [$iterm getNet] [list $iterm] leaf
 }
 
-repair_timing -setup -setup_margin $setup_margin
+# the reroute after repair cost up to 50 ps on untouched paths in route-3, so the ECO repairs to 0.1 ns
+repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin $hold_margin
 
 # only new and resized cells move

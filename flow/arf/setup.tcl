@@ -105,4 +105,6 @@ set antenna_iterations 5
 set antenna_ratio_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64
-set route_start_slack -0.1
+# global-route estimates read worse than extraction: route-3 went from -0.081 ns there to misses
+# of 34 ps after routing, on another path
+set route_start_slack -0.15
