@@ -58,3 +58,13 @@ clock tree they use ideal clocks and placement-estimated wires.
      - 4
      - 990,853
      - 55,761
+   * - route-3
+     - 823415e
+     - GDS, sign-off run full-3
+     - -0.034
+     - -0.034
+     - +0.051
+     - 0
+     - 0
+     - 1,001,534
+     - 56,075
