@@ -87,7 +87,7 @@ Floorplan sizes
 ---------------
 
 The outline is derived by the floorplan script from the synthesized netlist,
-so these figures follow the run named (place-2 in runs/).
+so these figures follow the run named (route-3 in runs/).
 
 .. list-table::
    :header-rows: 1
@@ -96,32 +96,32 @@ so these figures follow the run named (place-2 in runs/).
      - value
      - derivation
    * - standard-cell area at the floorplan
-     - 725,482 um2
+     - 726,263 um2
      - mapped cells after scan flop mapping, ABC buffers removed
    * - macro area
      - 1,086,975 um2
      - six 784.48 x 191.34 um and two 784.48 x 118.78 um macros
    * - core area
-     - 3,356,400 um2
-     - (cells + macros) / 0.54
+     - 3,348,526 um2
+     - (cells + macros) / 0.54, rows snapped
    * - die
-     - 2,294.22 x 1,529.48 um
-     - 3:2, core plus a 20.16 um margin on every side
+     - 2,294.70 x 1,529.80 um
+     - 3:2, core plus a margin of about 20 um on every side
    * - central column
-     - 684.9 um
+     - 685.1 um
      - core width less the two macro columns
    * - macro rows
      - 3 x 191.34 + 118.78 + 5.04 um
      - three ring rows, the moment store row and its gap
    * - band 1, band 2
-     - 80.8 um, 704 um
+     - 95.9 um, 689.4 um
      - the free height shared by the cell area that each band holds, band 1
-       at its floor of two macro strips
+       at its floor of two macro strips and eight free rows
    * - placed cell area
-     - 835,861 um2 (57.4%)
+     - 848,130 um2 (57.8%)
      - after repair and buffering
 
-The first synthesis gave 41,302 cells, 36,016 at the floorplan once ABC's buffers were removed,
-and the placed design holds 50,379. That corrects the first estimate of about
-31,000 cells. The standard-cell area of 0.73 mm2 at the floorplan (0.84 mm2
-placed) compares with the planned 0.63 mm2.
+The frozen RTL synthesizes to 41,233 cells, 35,902 at the floorplan once ABC's
+buffers are removed, and the placed design holds 51,449. That corrects the
+first estimate of about 31,000 cells. The standard-cell area of 0.73 mm2 at the
+floorplan (0.85 mm2 placed) compares with the planned 0.63 mm2.

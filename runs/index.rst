@@ -59,7 +59,7 @@ clock tree they use ideal clocks and placement-estimated wires.
      - 990,853
      - 55,761
    * - route-3
-     - 823415e
+     - 5c157d2
      - GDS, sign-off run full-3
      - -0.034
      - -0.034
