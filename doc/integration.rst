@@ -87,7 +87,7 @@ Floorplan sizes
 ---------------
 
 The outline is derived by the floorplan script from the synthesized netlist,
-so these figures follow the run named (route-3 in runs/).
+so these figures follow the run named (route-4 in runs/).
 
 .. list-table::
    :header-rows: 1
@@ -96,19 +96,19 @@ so these figures follow the run named (route-3 in runs/).
      - value
      - derivation
    * - standard-cell area at the floorplan
-     - 726,263 um2
+     - 727,551 um2
      - mapped cells after scan flop mapping, ABC buffers removed
    * - macro area
      - 1,086,975 um2
      - six 784.48 x 191.34 um and two 784.48 x 118.78 um macros
    * - core area
-     - 3,348,526 um2
+     - 3,349,952 um2
      - (cells + macros) / 0.54, rows snapped
    * - die
-     - 2,294.70 x 1,529.80 um
+     - 2,295.51 x 1,530.34 um
      - 3:2, core plus a margin of about 20 um on every side
    * - central column
-     - 685.1 um
+     - 686.1 um
      - core width less the two macro columns
    * - macro rows
      - 3 x 191.34 + 118.78 + 5.04 um
@@ -118,10 +118,10 @@ so these figures follow the run named (route-3 in runs/).
      - the free height shared by the cell area that each band holds, band 1
        at its floor of two macro strips and eight free rows
    * - placed cell area
-     - 848,130 um2 (57.8%)
+     - 845,570 um2 (57.7%)
      - after repair and buffering
 
-The frozen RTL synthesizes to 41,233 cells, 35,902 at the floorplan once ABC's
-buffers are removed, and the placed design holds 51,449. That corrects the
+The frozen RTL synthesizes to 41,317 cells, 36,008 at the floorplan once ABC's
+buffers are removed, and the placed design holds 51,302. That corrects the
 first estimate of about 31,000 cells. The standard-cell area of 0.73 mm2 at the
 floorplan (0.85 mm2 placed) compares with the planned 0.63 mm2.

@@ -565,3 +565,27 @@ horizontal straps over each macro that join its Metal4 VDD, VDDARRAY and VSS
 stripes. Signals use Metal1 to Metal5, and nothing is drawn on TopMetal2. The
 static drop limit is 3% of the supply on each rail.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 459b16b. From then on, a change to the RTL needs
+a reason from a report, a review finding or a failing test, and the commit
+that makes the change gives that reason. The frozen RTL gives the sizes below
+(synthesis and floorplan of run route-4), and the outline follows from them
+at 54% starting utilization and an aspect of 3:2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells after synthesis
+     - 663,955 um2 in 41,317 cells, 4,866 of them ABC buffers
+   * - standard cells at the floorplan
+     - 727,551 um2 in 36,008 cells, scan flops mapped and ABC buffers removed
+   * - macros
+     - 1,086,975 um2, six 512x64 and two 256x64 SRAMs
+   * - core
+     - 2,255.04 x 1,485.54 um
+   * - die
+     - 2,295.51 x 1,530.34 um

@@ -68,3 +68,13 @@ clock tree they use ideal clocks and placement-estimated wires.
      - 0
      - 1,001,534
      - 56,075
+   * - route-4
+     - a920eb8
+     - GDS, sign-off runs full-4 and full-5
+     - +0.219
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 995,953
+     - 55,782

@@ -105,6 +105,6 @@ set antenna_iterations 5
 set antenna_ratio_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64
-# global-route estimates read worse than extraction: route-3 went from -0.081 ns there to misses
-# of 34 ps after routing, on another path
+# detailed routing may start from -0.15 ns, since the ECO rounds on extracted parasitics repair
+# larger misses (route-4: -0.214 ns after routing, +0.219 ns after the ECO)
 set route_start_slack -0.15

@@ -12,49 +12,63 @@ pattern bus through three register stages.
 
 <img src="runs/arf-small.png" width="420" alt="routed arf">
 
-The design is **not signed off**. The routed block passes 27 of the
-sign-off command's checks, and two stay open in signoff/pending: the proof of
-the final netlist against the RTL (rtl) and four DRC markers of one rule
-(NW.b1). The figures below come from the database built at commit 383dcf8 (run
-route-2: sign-off runs full-2 and sc-2, and the project's own checks on that
+The routed block passes every check of the sign-off command (`signoff run
+signoff/arf.toml`, run full-5) and every check of its own. The RTL is frozen
+at commit 459b16b. The figures below come from the database that `make
+signoff FLOW_DIR=build/flow-r4` built from the files of commit a920eb8 (run
+route-4: sign-off runs full-4 and full-5 and the project's own checks on that
 database).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 250 ps | 8.138 ns | setup slack +0.009 ns, extracted | full-2, slack |
-| fabric clock | 16.276 ns | met, extracted | full-2, slack |
-| hold, slow and fast corners, 50 ps | no violation | +0.091 ns slow, +0.045 ns fast | full-2, slack |
-| scan shift at 25 MHz | timed | setup +3.26 ns, hold +0.045 ns | full-2, slack |
-| moment update in one cycle | slack reported on its own | +2.687 ns, slow corner | route-2, check-loop |
-| throughput inside a burst | at least 1.0 sample a cycle | 1.0 | bench, test=workload |
-| cleaned stream bit-exact with the model | every beat, across blanking edges | 12 of 12 runs on RTL, synthesized and final netlists | bench, gatesim |
-| stimulus bus, port to port | 3 cycles, equal for every bit | 3 cycles on all 129 bits, pins at equal x | route-2, check-stim |
-| clock trees | within 150 ps of each other | 99 ps apart at slow, 71 ps at fast | route-2, check-clock-trees |
-| outline | 3:2, 54% utilization | 2,294.22 x 1,529.48 um, 54.1% at the floorplan, 62.1% routed | check-util, placement |
-| static IR drop | 3% per rail | 0.31% (3.7 mV) at 53.8 mW of workload power | full-2, ir and power |
-| layers | signals Metal1 to Metal5, nothing on TopMetal2 | 3.50 m of signal wire on Metal2 to Metal5 | route-2, routing |
-| DRC, LVS | clean | LVS clean, DRC 4 markers of NW.b1 | full-2, drc and lvs |
-| full scan | every flop | 7,201 flops on 8 chains, shift simulated | route-2, check-scan |
+| core clock, slow corner, 5% OCV, 250 ps | 8.138 ns | setup slack +0.219 ns, extracted | full-4, slack |
+| fabric clock | 16.276 ns | met, extracted | full-4, slack |
+| hold, slow and fast corners, 50 ps | no violation | +0.083 ns slow, +0.050 ns fast | full-4, slack |
+| scan shift at 25 MHz | timed | setup +3.21 ns, hold +0.050 ns | full-4, slack |
+| moment update in one cycle | slack reported on its own | +3.117 ns, slow corner | route-4, check-loop |
+| throughput inside a burst | at least 1.0 sample a cycle | 1.0 | full-4, bench (test=workload) |
+| cleaned stream bit-exact with the model | every beat, across blanking edges | 12 of 12 runs on RTL, synthesized and final netlists | full-4, bench and gatesim |
+| final netlist against the RTL | equal | 7 of 7 items, 7 of 24,290 points on random cycles | full-4, rtl |
+| stimulus bus, port to port | 3 cycles, equal for every bit | 3 cycles on all 129 bits, pins at equal x | route-4, check-stim |
+| clock trees | within 150 ps of each other | 5 ps apart at slow, 12 ps at fast, extracted | route-4, check-clock-trees |
+| clock slew at the typical corner | 150 ps | 117 ps | full-4, clocks |
+| outline | 3:2, 54% utilization | 2,295.51 x 1,530.34 um, 54.2% at the floorplan, 62.2% routed | route-4, check-util; full-4, placement |
+| static IR drop | 3% per rail | 0.27% (3.3 mV) at 56.2 mW of workload power | full-4, ir and power |
+| layers | signals Metal1 to Metal5, nothing on TopMetal2 | 3.54 m of signal wire on Metal2 to Metal5 | full-4, routing |
+| DRC, LVS | clean | clean | full-4, drc and lvs |
+| full scan | every flop | 7,234 flops on 8 chains, shift simulated | route-4, check-scan |
+| coverage | 90% of lines and branches | 99.6% of lines, 98% of branches | full-4, coverage |
+| hand-off views | consistent | netlist, LEF, both Liberty views, SPEF and GDS agree | route-4, check-handoff |
 
 ## Status
 
-Closed: the specification, interface and design review; the full-size RTL;
-the bit-exact model and the twelve-run testbench; coverage (99.5% of lines,
-98% of branches) and mutants (26 of 30, bar 26); unit benches for the tick
-wrap and the two-multiplier setting; the four-state reset check; the
-constraints for both modes; the flow to GDS with clock trees, routing and an
-ECO stage; the project's own checks (scan shift, stimulus bus, loop slack,
-tree balance, utilization).
+Closed: the specification, interface and design review; the full-size RTL,
+frozen at commit 459b16b; the bit-exact model and the twelve-run testbench;
+coverage and mutants (26 of 30, 17 of 20 in control logic); unit benches for
+the tick wrap and the two-multiplier setting; the four-state reset check; the
+constraints for both modes; the flow to GDS with clock trees, routing and two
+ECO rounds; the project's own checks (scan shift, stimulus bus, loop slack,
+tree balance, utilization, hand-off views); `make signoff` from synthesis to
+the hand-off views with every check.
 
-Open: the rtl check (the likely cause is a synchronizer that synthesis merged
-with another, see the run record route-2); DRC rule NW.b1 at the SRAM clock pins;
-the hand-off views have been written by their scripts but not yet checked
-against the layout.
+RTL freeze: from commit 459b16b on, a change to rtl/ needs a reason from a
+report, a review finding or a failing test, given in its commit. The frozen
+sizes are 663,955 um2 of standard cells after synthesis (727,551 um2 at the
+floorplan with scan flops), 1,086,975 um2 of macros, and a die of 2,295.51 x
+1,530.34 um at 54% starting utilization and 3:2 (the specification, section
+RTL freeze).
+
+Open: density DRC is not run (a block needs none, and fill density belongs to
+the chip). The SRAMs are black boxes in DRC and LVS. Glitch power is not in
+the power figure. The rtl check rests on random cycles for 7 points of the fit
+unit's sum, where synthesis replaced constant product bits. The hand-off
+Liberty views list VDD and VSS as plain input pins.
 
 ## Known weaknesses
 
 The benches catch 26 of 30 drawn mutants over all modules and 17 of 20 in
-control logic. The survivors were analysed by reading the RTL, not by proof:
+control logic (full-4). The survivors were analysed by reading the RTL, not by
+proof:
 
 - The ahead count A is stored with each channel's state, as the specification
   requires, but always equals max(0, 15 - R) and drives no output. Two mutants
@@ -74,6 +88,9 @@ control logic. The survivors were analysed by reading the RTL, not by proof:
   random power-up state the RTL assertion on A fires in those cycles, before
   reset has acted. The signed-off bench starts from zero, and gate
   simulation carries no assertions.
+- The figures that route-2 gave for tree balance and loop slack were measured
+  on placement estimates, because those checks silently fell back to them.
+  They now require the extracted parasitics.
 
 ## Use
 
@@ -83,7 +100,8 @@ control logic. The survivors were analysed by reading the RTL, not by proof:
 | `make flow` | synthesis to GDS in build/flow/arf, with timing at both corners |
 | `make checks` | the project's own checks on the final database |
 | `make handoff` | GDS, LEF, slow and fast Liberty, netlist, SPEF and SDC in build/handoff |
-| `make signoff` | the flow from a clean checkout, the hand-off views, `signoff run` whole and the project's own checks |
+| `make signoff` | the flow from a clean checkout, the hand-off views, `signoff run` whole and the project's own checks; every part runs and the target fails at the end if one failed |
+| `make check-cases`, `make check-handoff-cases` | the own checks on deliberately bad inputs, each of which must fail for its reason |
 | `python3 model/gen_vectors.py` | regenerates the bench vectors in tests/cases |
 
 build/ is meant to be a link to a folder outside the checkout (for example
