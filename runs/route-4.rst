@@ -37,6 +37,14 @@ runs/signoff.csv still held the route-2 figures. They were renewed by
          fail setup_slack_ns: 0.21858, recorded as 0.008753 (within 0.163)
    SIGNOFF FAIL arf (not signed off): 29 passed; failed: record
 
+The repeated whole run on the same database:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1836 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS arf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 .. list-table::
    :header-rows: 1
 
