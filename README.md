@@ -12,8 +12,9 @@ pattern bus through three register stages.
 
 <img src="runs/arf-small.png" width="420" alt="routed arf">
 
-The routed block passes every check of the sign-off command (`signoff run
-signoff/arf.toml`, run full-5) and every check of its own. The RTL is frozen
+The routed block is signed off: `signoff run signoff/arf.toml` gives SIGNOFF
+PASS with 30 checks passed (run full-5), and every check of the project's own
+passes. The RTL is frozen
 at commit 459b16b. The figures below come from the database that `make
 signoff FLOW_DIR=build/flow-r4` built from the files of commit a920eb8 (run
 route-4: sign-off runs full-4 and full-5 and the project's own checks on that
