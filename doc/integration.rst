@@ -15,8 +15,9 @@ single-cycle paths and carry no synchronizer. Both pins sit side by side on the
 north edge, and the block balances the fabric tree to the core tree within
 150 ps. The top must deliver the two clocks to the pins with the same
 insertion delay, within its own share of that skew. The block's own insertion
-delay from the pins to its registers is about 2.3 ns at the slow corner and
-1.0 ns at the fast corner (run route-2).
+delay from the pins to its registers is about 2.5 ns at the slow corner and
+1.1 ns at the fast corner, as a mean over the registers of each tree (run
+route-4).
 
 ``clk_core`` is shared with the stimulation controller, whose 128-bit pattern
 bus crosses the block with exactly three register stages on every bit.
