@@ -45,6 +45,10 @@ The repeated whole run on the same database:
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS arf: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+``signoff run --release`` on the same database (release-try) also gives
+SIGNOFF PASS with 30 checks passed. At a release of over 10,000 cells the
+kit's extra DRC rules are left out, which the whole runs above include.
+
 .. list-table::
    :header-rows: 1
 
