@@ -79,3 +79,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_burst_samples_per_cycle"
 min = 1.0
+
+# outline of the frozen design, 2,295.51 x 1,530.34 um, 3:2 at 54% starting utilization
+# (specification, section RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 3513000
