@@ -5,7 +5,8 @@ The plan was reviewed before any design work by readers who had no part in it
 and had only the requirements and the plan. Each row gives the failing case
 that was shown, its severity, the fix now in the specification, and the test or
 run that covers it. A second reading of the plan, also against the
-requirements alone, added the rows marked S. Bench runs are named by their
+requirements alone, added the rows marked S, and a reading of the routed
+design at RTL freeze added the rows marked R. Bench runs are named by their
 plusargs (``test=NAME``).
 
 .. list-table::
@@ -157,3 +158,22 @@ plusargs (``test=NAME``).
      - The offset code d = -16 marks an unfitted sample, with the raw sample
        in bits 15:0, for fabric reset bypass and for disabled fitting.
      - ``test=fabric_reset``, ``test=fit_disable``
+   * - R1
+     - The ahead count A was read from the odd moment word, carried through
+       eight pipeline stages and written back, but only an assertion read it.
+       It always equals max(0, 15 - R), so its 4 bits a channel and 36 flops
+       served no function.
+     - medium
+     - A is removed from the model, the RTL and the word layout. Bits 63:60
+       of the odd word are reserved and written as zero.
+     - every bench run, gate simulation and the mutant draw, in the sign-off
+       run of the closing run
+   * - R2
+     - From a random power-up state, RTL assertions fired in the 40 cycles
+       that ``test=both_resets`` clocks before its first reset, judging a
+       state that reset had not yet set.
+     - low
+     - Every RTL assertion is disabled until the first reset of its domain
+       has acted (a simulation-only flag beside the assertions).
+     - ``make unit`` (``test=both_resets`` from random initial values, three
+       seeds), which fails on the RTL of the freeze commit

@@ -130,12 +130,10 @@ The update is exact in integer arithmetic.
 Window state and emission
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every channel keeps its moments, a refill count R (0 to 31, the number of valid
-samples in the window) and an ahead count A (0 to 15, the number of centers
-still to be skipped because their samples were already emitted). Each channel
-starts with R = 0 and A = 15. Sample e is blanked when its tick's mask marks the
-channel's region (section Blanking). For each entering sample the loop does
-exactly one of the following.
+Every channel keeps its moments and a refill count R (0 to 31, the number of
+valid samples in the window). Each channel starts with R = 0. Sample e is
+blanked when its tick's mask marks the channel's region (section Blanking). For
+each entering sample the loop does exactly one of the following.
 
 .. list-table:: Window state table
    :header-rows: 1
@@ -149,23 +147,22 @@ exactly one of the following.
    * - valid
      - R < 31
      - update with x_l taken as zero, from zero moments when R = 0. R becomes
-       R + 1. If A > 0 the center e - 15 is skipped and A decreases.
-       Otherwise the center is deferred. When R reaches 31, emit samples
+       R + 1. Sample e - 15 was already emitted if R was below 15, and is
+       otherwise deferred. When R reaches 31, emit samples
        e - 30 to e - 16 at d = -15 to -1, then sample e - 15 at d = 0
    * - blanked
      - R = 31
      - moments held. Emit samples e - 15 to e - 1 at d = 1 to 15 from the held
-       window (centered at e - 16), then sample e as blanked. A = 15, R = 0
+       window (centered at e - 16), then sample e as blanked. R = 0
    * - blanked
      - R < 31
      - moments held. Emit samples e - R to e - 1 as blanked, then sample e as
-       blanked. A = 15, R = 0
+       blanked. R = 0
 
 Emits happen in the order listed, and every sample of a channel is emitted
-exactly once, in tick order. Note that A always equals 15 - R while R is
-below 15 and 0 afterwards. It is stored with the channel state as a check, and
-the testbench asserts the relation. The first output of a channel after reset is
-sample 0, fitted at d = -15 from the first full window, which is emitted when
+exactly once, in tick order. R alone tells whether a center was already
+emitted, so no other count is stored. The first output of a channel after reset
+is sample 0, fitted at d = -15 from the first full window, which is emitted when
 sample 30 enters. A burst without blanking emits 16 samples in 16 cycles. A
 burst emits at most 46 samples.
 
@@ -179,7 +176,7 @@ holds an output credit (section Output).
 
 During the first frame that the loop processes after a core reset, the
 sequencer ignores every word that it reads from the moment store, because SRAM
-contents survive a reset. Every channel then starts from R = 0 and A = 15.
+contents survive a reset. Every channel then starts from R = 0.
 
 Output
 ~~~~~~
@@ -452,7 +449,7 @@ Memories
      - per channel: M0 (bits 20:0), M2 (bits 48:21), zero above
    * - u_moment_loop.u_store_odd
      - RM_IHPSG13_1P_256x64_c2_bm_bist
-     - per channel: M1 (23:0), M3 (54:24), R (59:55), A (63:60)
+     - per channel: M1 (23:0), M3 (54:24), R (59:55), zero above
 
 An update reads the entering, center and leaving slots s, s - 15 and s - 31
 (mod 48), which always lie in three different banks (m, m + 3 and m + 5 mod 6).

@@ -13,7 +13,6 @@ GROUPS_PER_REGION = CHANNELS_PER_REGION // LANES
 FRAME_TICKS = 16
 HALF = weights.HALF_WIDTH
 FULL = 2 * HALF + 1
-AHEAD_START = HALF
 TICK_MODULUS = 1 << 16
 SAMPLE_MIN = -(1 << 15)
 SAMPLE_MAX = (1 << 15) - 1
@@ -238,12 +237,11 @@ class Emit:
 
 
 class ChannelWindow:
-    """Window state of one channel: moments, refill count R and ahead count A."""
+    """Window state of one channel: moments and refill count R."""
 
     def __init__(self):
         self.moments = (0, 0, 0, 0)
         self.refill = 0
-        self.ahead = AHEAD_START
 
     def enter(self, tick, blanked, sample_at):
         emits = []
@@ -255,7 +253,6 @@ class ChannelWindow:
                 emits += [Emit(s) for s in range(tick - self.refill, tick)]
             emits.append(Emit(tick))
             self.refill = 0
-            self.ahead = AHEAD_START
             return emits
 
         entering = sample_at(tick)
@@ -267,12 +264,9 @@ class ChannelWindow:
         start = self.moments if self.refill else (0, 0, 0, 0)
         self.moments = update_moments(start, 0, entering)
         self.refill += 1
-        if self.ahead:
-            self.ahead -= 1
         if self.refill == FULL:
             center = tick - HALF
             emits += [Emit(s, s - center, self.moments) for s in range(tick - 2 * HALF, center + 1)]
-        assert self.ahead == max(HALF - self.refill, 0)
         return emits
 
 

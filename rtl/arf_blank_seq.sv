@@ -245,7 +245,18 @@ module arf_blank_seq (
   assign lag_now = lag_q;
   assign lag_max = lag_max_q;
 
+`ifndef SYNTHESIS
+  // assertions judge nothing before the first reset, because the power-up state is arbitrary
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a zero fill always belongs to an older tick than the one starting
-  a_slot_write: assert property (@(posedge clk) disable iff (!rst_n) !(tick_start && fill_start && start_slot == fill_slot));
+  a_slot_write: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(tick_start && fill_start && start_slot == fill_slot));
+`endif
 
 endmodule

@@ -19,7 +19,6 @@ module arf_burst_seq #(
   output logic [7:0]      prefetch_channel,
   input  logic            store_busy,
   input  logic [4:0]      stored_refill,
-  input  logic [3:0]      stored_ahead,
   output logic            burst_load,
 
   input  logic            ctrl_fit_en,
@@ -40,7 +39,6 @@ module arf_burst_seq #(
   output logic [4:0]      issue_offset,
   output logic            issue_writeback,
   output logic [4:0]      issue_refill,
-  output logic [3:0]      issue_ahead,
   output logic [7:0]      issue_channel,
   output logic [15:0]     issue_tick,
   output logic [2:0]      issue_read_enable,
@@ -86,7 +84,6 @@ module arf_burst_seq #(
   logic [1:0]  lane_q;
   logic [3:0]  entry_q;
   logic [4:0]  refill_q;
-  logic [3:0]  ahead_q;
   logic [15:0] vector_q;
   logic        blanked_q;
   logic        updated_q;
@@ -115,7 +112,6 @@ module arf_burst_seq #(
   logic        entry_done;
   logic        burst_done;
   logic [4:0]  refill_next;
-  logic [3:0]  ahead_next;
   logic [5:0]  enter_slot;
   logic [5:0]  emit_slot;
   logic [5:0]  leave_slot;
@@ -246,7 +242,6 @@ module arf_burst_seq #(
     op_distance = distance_q;
     entry_done = 1'b0;
     refill_next = refill_q;
-    ahead_next = ahead_q;
 
     if (!emitting_q) begin
       if (!blanked_entry) begin
@@ -260,11 +255,9 @@ module arf_burst_seq #(
         op_distance = 5'd15;
         entry_done = refill_q != 5'd30;
         refill_next = full ? refill_q : refill_q + 5'd1;
-        ahead_next = (ahead_q != 4'd0) ? ahead_q - 4'd1 : 4'd0;
       end else begin
         // blanked entry, the window is held
         refill_next = 5'd0;
-        ahead_next = 4'd15;
         if (full) begin
           op_fitted = fit_form;
           op_from_load = ~updated_q;
@@ -354,7 +347,6 @@ module arf_burst_seq #(
       entry_q <= 4'd0;
       blanked_q <= 1'b0;
       refill_q <= 5'd0;
-      ahead_q <= 4'd15;
       updated_q <= 1'b0;
       emitting_q <= 1'b0;
       kind_q <= KIND_REFILL;
@@ -364,12 +356,10 @@ module arf_burst_seq #(
       entry_q <= 4'd0;
       blanked_q <= stage_vector_q[0];
       refill_q <= stage_first_frame_q ? 5'd0 : stored_refill;
-      ahead_q <= stage_first_frame_q ? 4'd15 : stored_ahead;
       updated_q <= 1'b0;
       emitting_q <= 1'b0;
     end else if (issue) begin
       refill_q <= refill_next;
-      ahead_q <= ahead_next;
       if (op_update) begin
         updated_q <= 1'b1;
       end
@@ -464,19 +454,26 @@ module arf_burst_seq #(
     issue_from_load <= op_from_load;
     issue_offset <= op_offset;
     issue_refill <= refill_next;
-    issue_ahead <= ahead_next;
     issue_channel <= {group_q, lane_q};
     issue_tick <= {frame_q, entry_q} - {11'd0, op_distance};
     issue_read_bank <= {leave_bank, emit_bank, enter_bank};
     issue_read_row <= {arf_slot_row(leave_slot), arf_slot_row(emit_slot), arf_slot_row(enter_slot)};
   end
 
-  a_blanked: assert property (@(posedge clk) disable iff (!rst_n) !active_q || blanked_q == vector_q[entry_q]);
+`ifndef SYNTHESIS
+  // assertions judge nothing before the first reset, because the power-up state is arbitrary
+  logic reset_seen = 1'b0;
 
-  // the ahead count is kept only as a check of the refill count
-  a_ahead: assert property (@(posedge clk) disable iff (!rst_n) !(issue && !emitting_q) || ahead_q == ((refill_q < 5'd15) ? 4'(5'd15 - refill_q) : 4'd0));
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_blanked: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !active_q || blanked_q == vector_q[entry_q]);
 
   // update, center and leaving reads fall in banks m, m + 3 and m + 5
-  a_banks: assert property (@(posedge clk) disable iff (!rst_n) !(issue && op_update && op_emit) || (enter_bank != emit_bank && enter_bank != leave_bank && emit_bank != leave_bank));
+  a_banks: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(issue && op_update && op_emit) || (enter_bank != emit_bank && enter_bank != leave_bank && emit_bank != leave_bank));
+`endif
 
 endmodule

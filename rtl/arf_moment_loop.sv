@@ -67,7 +67,6 @@ module arf_moment_loop #(
   logic [7:0]      stage_channel [1:8];
   logic [15:0]     stage_tick [1:8];
   logic [4:0]      stage_refill [1:8];
-  logic [3:0]      stage_ahead [1:8];
   logic [15:0]     stage_raw [5:8];
 
   logic            issue_valid;
@@ -82,7 +81,6 @@ module arf_moment_loop #(
   logic [4:0]      issue_offset;
   logic            issue_writeback;
   logic [4:0]      issue_refill;
-  logic [3:0]      issue_ahead;
   logic [7:0]      issue_channel;
   logic [15:0]     issue_tick;
 
@@ -159,7 +157,6 @@ module arf_moment_loop #(
     .prefetch_channel(prefetch_channel),
     .store_busy(writeback_q[8]),
     .stored_refill(odd_read_data[59:55]),
-    .stored_ahead(odd_read_data[63:60]),
     .burst_load(burst_load),
     .ctrl_fit_en(ctrl_fit_en),
     .fabric_reset(fabric_reset),
@@ -178,7 +175,6 @@ module arf_moment_loop #(
     .issue_offset(issue_offset),
     .issue_writeback(issue_writeback),
     .issue_refill(issue_refill),
-    .issue_ahead(issue_ahead),
     .issue_channel(issue_channel),
     .issue_tick(issue_tick),
     .issue_read_enable(read_enable),
@@ -217,7 +213,6 @@ module arf_moment_loop #(
   assign stage_channel[1] = issue_channel;
   assign stage_tick[1] = issue_tick;
   assign stage_refill[1] = issue_refill;
-  assign stage_ahead[1] = issue_ahead;
   assign stage_raw[5] = sample_center;
 
   for (genvar cycle = 2; cycle <= 8; cycle++) begin : g_stage
@@ -228,7 +223,6 @@ module arf_moment_loop #(
     logic [7:0]  channel_q;
     logic [15:0] tick_q;
     logic [4:0]  refill_q;
-    logic [3:0]  ahead_q;
 
     arf_clock_gate u_stage_gate (
       .clk(clk),
@@ -244,7 +238,6 @@ module arf_moment_loop #(
       channel_q <= stage_channel[cycle-1];
       tick_q <= stage_tick[cycle-1];
       refill_q <= stage_refill[cycle-1];
-      ahead_q <= stage_ahead[cycle-1];
     end
 
     assign stage_fitted[cycle] = fitted_q;
@@ -253,7 +246,6 @@ module arf_moment_loop #(
     assign stage_channel[cycle] = channel_q;
     assign stage_tick[cycle] = tick_q;
     assign stage_refill[cycle] = refill_q;
-    assign stage_ahead[cycle] = ahead_q;
 
     if (cycle <= 5) begin : g_leaving
       logic use_leaving_q;
@@ -305,7 +297,7 @@ module arf_moment_loop #(
   assign store_request = store_write | prefetch_request;
   assign store_address = store_write ? stage_channel[8] : prefetch_channel;
   assign even_write_data = {15'd0, moment_2_q, moment_0_q};
-  assign odd_write_data = {stage_ahead[8], stage_refill[8], moment_3_q, moment_1_q};
+  assign odd_write_data = {4'd0, stage_refill[8], moment_3_q, moment_1_q};
 
   arf_sram_256x64 u_store_even (
     .clk(clk),

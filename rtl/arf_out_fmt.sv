@@ -126,9 +126,20 @@ module arf_out_fmt #(
     end
   end
 
+`ifndef SYNTHESIS
+  // assertions judge nothing before the first reset, because the power-up state is arbitrary
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the fifo never overflows, and with at most one beat waiting a credit is always free,
   // so a burst streams without a bubble while out_ready stays high
-  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && count_q == COUNT_BITS'(FIFO_DEPTH) && !pop));
-  a_no_bubble: assert property (@(posedge clk) disable iff (!rst_n) count_q > COUNT_BITS'(1) || credit_available);
+  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(in_valid && count_q == COUNT_BITS'(FIFO_DEPTH) && !pop));
+  a_no_bubble: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) count_q > COUNT_BITS'(1) || credit_available);
+`endif
 
 endmodule

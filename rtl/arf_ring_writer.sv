@@ -83,9 +83,6 @@ module arf_ring_writer (
   logic        clear_seen_q;
   logic        framing_q;
   logic [15:0] framing_count_q;
-  logic [1:0]  oldest_slot;
-  logic [1:0]  previous_slot;
-  logic        unread;
 
   // skid buffer
   assign accept = rd_valid & ready_q;
@@ -268,6 +265,20 @@ module arf_ring_writer (
   assign status_framing = framing_q;
   assign framing_count = framing_count_q;
 
+`ifndef SYNTHESIS
+  // assertions judge nothing before the first reset, because the power-up state is arbitrary
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  logic [1:0]  oldest_slot;
+  logic [1:0]  previous_slot;
+  logic        unread;
+
   // the loop still reads, for its unfinished groups, the slots of frames f - 2 (ticks 1 to 15) and f - 1,
   // and for the next frame those of frame f - 1 (ticks 1 to 15)
   assign oldest_slot = (loop_frame_slot == 2'd2) ? 2'd0 : loop_frame_slot + 2'd1;
@@ -275,8 +286,9 @@ module arf_ring_writer (
   assign unread = (group_q >= loop_group) ? ((frame_slot_q == oldest_slot) & (tick_q != 4'd0)) | (frame_slot_q == previous_slot)
                                           : (frame_slot_q == previous_slot) & (tick_q != 4'd0);
 
-  a_slot_decode: assert property (@(posedge clk) disable iff (!rst_n) slot_bank_q == arf_slot_bank(slot) && slot_row_q == arf_slot_row(slot));
-  a_bank_free: assert property (@(posedge clk) disable iff (!rst_n) !write_valid || !read_busy[write_bank]);
-  a_unread_slot: assert property (@(posedge clk) disable iff (!rst_n) !write_valid || !unread);
+  a_slot_decode: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) slot_bank_q == arf_slot_bank(slot) && slot_row_q == arf_slot_row(slot));
+  a_bank_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !write_valid || !read_busy[write_bank]);
+  a_unread_slot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !write_valid || !unread);
+`endif
 
 endmodule

@@ -49,7 +49,6 @@ def test_first_emit_waits_for_entry_30():
     window = am.ChannelWindow()
     for tick in range(30):
         assert window.enter(tick, False, lambda t: 7) == []
-        assert window.ahead == max(15 - window.refill, 0)
     assert len(window.enter(30, False, lambda t: 7)) == 16
 
 
@@ -95,14 +94,6 @@ def test_gaps_between_blanks(gap):
         assert all(e.blanked for e in between)
     else:
         assert [e.offset for e in between] == list(range(-15, 1)) + list(range(1, 16))
-
-
-def test_a_count_follows_refill():
-    window = am.ChannelWindow()
-    rng = random.Random(5)
-    for tick in range(400):
-        window.enter(tick, rng.random() < 0.05, lambda t: 0)
-        assert window.ahead == max(15 - window.refill, 0)
 
 
 # fit arithmetic

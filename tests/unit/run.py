@@ -39,6 +39,16 @@ BENCHES = {
         "sram": True,
         "runs": [["+case=workload"], ["+case=close_strobes"]],
     },
+    # the block's bench from a random power-up state, three seeds; assertions judge nothing before reset
+    "random_start": {
+        "top": "arf_tb",
+        "source": ROOT / "tb" / "arf_tb.sv",
+        "rtl": None,
+        "sram": True,
+        "flags": ["--x-initial", "unique", "--x-assign", "unique"],
+        "runs": [["+verilator+rand+reset+2", f"+verilator+seed+{seed}", "+test=both_resets", "+period_ns=8.138"]
+                 for seed in (1, 2, 3)],
+    },
 }
 
 
@@ -60,10 +70,10 @@ def build(name, bench, rtl, work, threads):
     sources = [rtl / file for file in (bench["rtl"] or design_files())]
     if bench["sram"]:
         sources += sram_models()
-    sources += [UNIT / "sg13g2_slgcp_1.sv", UNIT / f"{bench['top']}.sv"]
+    sources += [UNIT / "sg13g2_slgcp_1.sv", bench.get("source", UNIT / f"{bench['top']}.sv")]
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-DFUNCTIONAL", "--timescale", "1ns/1ps",
                "-j", str(threads), "--top-module", bench["top"], f"-I{rtl}", "--Mdir", str(folder / "obj_dir"),
-               "-o", bench["top"]]
+               "-o", bench["top"]] + bench.get("flags", [])
     command += [str(path) for path in sources]
     log = folder / "build.log"
     binary = folder / "obj_dir" / bench["top"]
