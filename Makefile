@@ -35,10 +35,10 @@ STAMP := $(PYTHON) scripts/stamp.py
 OPENROAD := openroad -no_init -exit
 
 .PHONY: flow place views synth scan floorplan pins pdn global-place resize detail-place picture ir-estimate check-placed \
-	cts global-route congestion-map detail-route route-extract eco final-extract timing gds final-picture summary handoff signoff \
+	cts global-route congestion-map detail-route route-extract eco final-extract timing worst-paths gds final-picture summary handoff signoff \
 	ci-flow flow-checks check-floorplan early-signoff clean-flow
 
-flow: place gds timing final-picture summary
+flow: place gds timing worst-paths final-picture summary
 
 place: detail-place picture ir-estimate check-placed
 
@@ -156,6 +156,13 @@ timing: final-extract
 			--outputs $(REPORTS)/17_timing_$$mode.txt -- $(OPENROAD) flow/lib/timing.tcl || exit 1; \
 		grep -E "^(mode|wns|tns|hold|moment|sram)|^clock trees" $(REPORTS)/17_timing_$$mode.txt; \
 	done
+
+# the worst setup path of each path group and the worst hold path, slow corner, func mode
+worst-paths: final-extract
+	@$(STAMP) $(STAMPS)/18_worst_paths --log $(LOGS)/18_worst_paths.log \
+		--inputs $(OPEN) flow/lib/worst_paths.tcl $(RESULTS)/final.odb $(RESULTS)/final_slow.spef \
+		--outputs $(REPORTS)/18_worst_paths.txt -- $(OPENROAD) flow/lib/worst_paths.tcl
+	@grep "^limits the clock" $(REPORTS)/18_worst_paths.txt
 
 KIT_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(PLATFORM)/gds/$(macro).gds)
 # the SRAM GDS files hold empty placeholders for their bit cells' abstracts
