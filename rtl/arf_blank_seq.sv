@@ -95,15 +95,18 @@ module arf_blank_seq (
     if (!rst_n) begin
       defined_q <= 1'b0;
       real_tick_q <= 16'd0;
-      cycle_q <= 12'd0;
     end else begin
       defined_q <= defined_q | tick_start;
       real_tick_q <= real_tick_next;
-      if (boundary | ~defined_q) begin
-        cycle_q <= 12'd0;
-      end else begin
-        cycle_q <= cycle_q + 12'd1;
-      end
+    end
+  end
+
+  // no reset, because the count is cleared in every cycle until the first tick
+  always_ff @(posedge clk) begin
+    if (boundary | ~defined_q) begin
+      cycle_q <= 12'd0;
+    end else begin
+      cycle_q <= cycle_q + 12'd1;
     end
   end
 
