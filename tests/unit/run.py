@@ -39,6 +39,13 @@ BENCHES = {
         "sram": True,
         "runs": [["+case=workload"], ["+case=close_strobes"]],
     },
+    # register file defaults after a minimum fabric reset, against every overlap of a core reset
+    "clear_release": {
+        "top": "clear_release_tb",
+        "rtl": None,
+        "sram": True,
+        "runs": [[]],
+    },
     # the block's bench from a random power-up state, three seeds; assertions judge nothing before reset
     "random_start": {
         "top": "arf_tb",
