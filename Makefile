@@ -265,9 +265,9 @@ SIGNOFF_JOBS ?= 8
 PYTEST := /usr/bin/python3 -m pytest
 VECTOR_CHECK := build/vectors-check
 
-.PHONY: ci model-test vectors-check unit xprop signoff-ci
+.PHONY: ci model-test vectors-check unit xprop proofs signoff-ci
 
-ci: model-test vectors-check unit xprop signoff-ci ci-flow
+ci: model-test vectors-check unit xprop proofs signoff-ci ci-flow
 
 model-test:
 	$(PYTEST) -q tests/test_model.py
@@ -287,6 +287,10 @@ unit:
 
 xprop:
 	$(PYTHON) scripts/xprop_check.py
+
+# each proof in formal/ must pass, and its reachable copy must fail
+proofs:
+	$(PYTHON) scripts/run_proofs.py --work build/proofs
 
 signoff-ci:
 	signoff run signoff/arf.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci

@@ -137,8 +137,10 @@ module arf_burst_seq #(
   end
 
   assign stage_next_frame = active_q & (stage_frame_slot_q != frame_slot_q);
+  // a burst of the next frame can be ready only through the first term, because the writer
+  // can't pass tick 1 of that frame while the last burst of a frame runs (proof pacing_stage_ready)
   assign stage_ready = (write_ahead > {1'b0, stage_next_frame})
-                     | ((write_ahead == {1'b0, stage_next_frame})
+                     | ((write_ahead == 2'd0)
                         & (write_tick == 4'd15)
                         & (write_group > {stage_group_q[5:2], 2'b11}));
 

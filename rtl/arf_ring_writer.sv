@@ -177,8 +177,7 @@ module arf_ring_writer (
   always_comb begin
     case (ahead)
       2'd0: paced = 1'b1;
-      2'd1: paced = (tick_q == 4'd0) | group_done;
-      default: paced = (tick_q == 4'd0) & group_done;
+      default: paced = (tick_q == 4'd0) | group_done;
     endcase
   end
 
