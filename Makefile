@@ -189,24 +189,36 @@ summary: timing
 		$(REPORTS)/8_place.txt $(REPORTS)/10_cts.txt $(REPORTS)/11_global_route.txt $(REPORTS)/12_route.txt \
 		$(REPORTS)/17_timing_arf_func.txt $(REPORTS)/17_timing_arf_shift.txt | sed 's|$(REPORTS)/||' > $(REPORTS)/summary.txt
 
-# hand-off views: each Liberty view comes from a session with its corner alone
-HANDOFF := build/handoff
+# hand-off views: constraints resolved to numbers, then each Liberty view from a session with its
+# corner alone
+HANDOFF ?= build/handoff
 
 handoff: gds timing
 	@mkdir -p $(HANDOFF)
 	@for corner in slow fast; do \
+		for sdc in $(MODE_SDC); do \
+			mode=$$(basename $$sdc .sdc); \
+			VIEW_CORNER=$$corner SDC_FILE=$$sdc HANDOFF_DIR=$(HANDOFF) $(STAMP) $(STAMPS)/19_sdc_$${mode}_$$corner \
+				--log $(LOGS)/19_sdc_$${mode}_$$corner.log \
+				--inputs $(OPEN) flow/lib/handoff_sdc.tcl $(RESULTS)/final.odb $(RESULTS)/final_$$corner.spef \
+				--outputs $(HANDOFF)/$${mode}_$$corner.sdc -- $(OPENROAD) flow/lib/handoff_sdc.tcl || exit 1; \
+		done; \
 		VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) $(STAMP) $(STAMPS)/19_view_$$corner --log $(LOGS)/19_view_$$corner.log \
 			--inputs $(OPEN) flow/lib/timing_view.tcl $(RESULTS)/final.odb $(RESULTS)/final_$$corner.spef \
+				$(HANDOFF)/$(DESIGN)_func_$$corner.sdc \
 			--outputs $(HANDOFF)/$(DESIGN)_$$corner.lib -- $(OPENROAD) flow/lib/timing_view.tcl || exit 1; \
 	done
 	@HANDOFF_DIR=$(HANDOFF) $(STAMP) $(STAMPS)/19_abstract --log $(LOGS)/19_abstract.log \
 		--inputs $(OPEN) flow/lib/abstract.tcl $(RESULTS)/final.odb \
 		--outputs $(HANDOFF)/$(DESIGN).lef -- $(OPENROAD) flow/lib/abstract.tcl
+	@LOOP_REPORT=$(HANDOFF)/$(DESIGN)_loop_slow.txt $(STAMP) $(STAMPS)/19_loop --log $(LOGS)/19_loop.log \
+		--inputs $(OPEN) flow/lib/loop_report.tcl $(RESULTS)/final.odb $(RESULTS)/final_slow.spef \
+		--outputs $(HANDOFF)/$(DESIGN)_loop_slow.txt -- $(OPENROAD) flow/lib/loop_report.tcl
 	cp $(RESULTS)/final.gds $(HANDOFF)/$(DESIGN).gds
 	cp $(RESULTS)/final.v $(HANDOFF)/$(DESIGN).v
 	cp $(RESULTS)/final_slow.spef $(HANDOFF)/$(DESIGN)_slow.spef
 	cp $(RESULTS)/final_fast.spef $(HANDOFF)/$(DESIGN)_fast.spef
-	cp $(MODE_SDC) $(REPORTS)/17_timing_arf_func.txt $(HANDOFF)/
+	cp $(REPORTS)/17_timing_arf_func.txt $(HANDOFF)/
 
 # the whole flow from a clean checkout, then sign-off and the project's own checks. Every part runs
 # even after one of them has failed, and the target fails at the end.

@@ -47,12 +47,31 @@ check-cases:
 
 CHECK_HANDOFF ?= build/handoff
 
-.PHONY: check-handoff check-handoff-cases
+.PHONY: check-handoff check-handoff-sdc check-handoff-cases
 
+# the views on their own, then their functional constraints against constraints/ on the final database
 check-handoff:
-	PYTHON_EXE=$(PYTHON_EXE) $(CHECK_PYTHON) scripts/check_handoff.py --handoff $(CHECK_HANDOFF) --out $(CHECKS_DIR)/handoff
+	@status=0; \
+	PYTHON_EXE=$(PYTHON_EXE) $(CHECK_PYTHON) scripts/check_handoff.py --handoff $(CHECK_HANDOFF) \
+		--out $(CHECKS_DIR)/handoff || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-handoff-sdc || status=1; \
+	exit $$status
+
+# each mode at both corners
+check-handoff-sdc:
+	@status=0; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			$(CHECK_PYTHON) scripts/check_handoff_sdc.py --odb $(CHECK_ODB) --corner $$corner \
+				--spef $(CHECK_RESULTS)/final_$$corner.spef --sdc constraints/arf_$$mode.sdc \
+				--handoff-sdc $(CHECK_HANDOFF)/arf_$${mode}_$$corner.sdc --views $(VIEWS) --threads $(CHECK_THREADS) \
+				--out $(CHECKS_DIR)/handoff_sdc/$${mode}_$$corner || status=1; \
+		done; \
+	done; \
+	exit $$status
 
 # bad copies of the hand-off views, each of which must fail for its own reason
 check-handoff-cases:
 	PYTHON_EXE=$(PYTHON_EXE) $(CHECK_PYTHON) tests/handoff/run_cases.py --handoff $(CHECK_HANDOFF) \
+		--odb $(CHECK_ODB) --spef $(CHECK_RESULTS)/final_slow.spef --views $(VIEWS) --jobs $(CHECK_THREADS) \
 		--out $(CHECKS_DIR)/handoff_cases

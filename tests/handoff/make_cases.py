@@ -91,9 +91,31 @@ def first_rect_moved(match):
     return match[1] + " " + " ".join(f"{value:.3f}" for value in numbers) + " "
 
 
+def lef_pin_rect(name):
+    return rf"(PIN {re.escape(name)}\n(?:.*\n)*?\s*RECT)\s+(\S+) (\S+) (\S+) (\S+)"
+
+
+def rect_shifted(dx):
+    def shifted(match):
+        x0, y0, x1, y1 = (float(value) for value in match.group(2, 3, 4, 5))
+        return f"{match[1]} {x0 + dx:.3f} {y0:.3f} {x1 + dx:.3f} {y1:.3f}"
+    return shifted
+
+
+def lef_width(folder):
+    return float(re.search(r"^\s*SIZE (\S+) BY", (folder / "arf.lef").read_text(), re.M)[1])
+
+
+def first_value_raised(match):
+    return f"{match[1]}{float(match[2]) + 0.010:.3f}"
+
+
 CASES = (
     Case("missing_view", "views", "arf_fast.spef not found", lambda folder: (folder / "arf_fast.spef").unlink()),
-    Case("empty_view", "views", "empty: arf_shift.sdc", lambda folder: writable(folder, "arf_shift.sdc")[0].touch()),
+    Case("empty_view", "views", "empty: arf_shift_fast.sdc",
+         lambda folder: writable(folder, "arf_shift_fast.sdc")[0].touch()),
+    Case("loop_missing", "views", "arf_loop_slow.txt not found",
+         lambda folder: (folder / "arf_loop_slow.txt").unlink()),
     Case("lef_pin_removed", "ports", "LEF lacks out_data[5]",
          lambda folder: substitute(folder, "arf.lef", lef_pin("out_data[5]"), "", re.M | re.S)),
     Case("lef_direction", "ports", "LEF turns out_valid",
@@ -116,7 +138,8 @@ CASES = (
     Case("liberty_syntax", "liberty fast", "syntax error",
          lambda folder: substitute(folder, "arf_fast.lib", r'(pin\("rd_first"\) \{\n)', r"\1      direction input\n")),
     Case("liberty_no_clock", "liberty slow", "clk_fabric is not a clock pin",
-         lambda folder: substitute(folder, "arf_slow.lib", r'(pin\("clk_fabric"\) \{\n.*\n)\s*clock : true;\n', r"\1")),
+         lambda folder: substitute(folder, "arf_slow.lib", r'(pin\("clk_fabric"\) \{\n(?:.*\n)*?)\s*clock : true;\n',
+                                   r"\1")),
     Case("liberty_output_arc_missing", "liberty fast", "no rising_edge arc from a clock on out_valid",
          lambda folder: drop_group(folder, "arf_fast.lib", "out_valid", "rising_edge")),
     Case("liberty_setup_missing", "liberty slow", "no setup arc from a clock on rd_valid",
@@ -127,12 +150,70 @@ CASES = (
     Case("fast_arc_slow", "corners", "are not below the slow ones (out_data[9])",
          lambda folder: scale_arc(folder, "arf_fast.lib", "out_data[9]", 4.0)),
     Case("sdc_stray_port", "sdc", "get_ports rd_strobe matches no port",
-         lambda folder: substitute(folder, "arf_func.sdc", r"\Z", "set_false_path -from [get_ports rd_strobe]\n")),
+         lambda folder: substitute(folder, "arf_func_slow.sdc", r"\Z",
+                                   "# spoiled\nset_false_path -from [get_ports rd_strobe]\n")),
+    Case("sdc_sourced", "sdc", "arf_func_fast.sdc line 1: source is not an SDC command",
+         lambda folder: substitute(folder, "arf_func_fast.sdc", r"\A", "source /opt/signoff/sdc.tcl\n")),
+    Case("sdc_reference_pin", "sdc", "set_input_delay counts from an inner pin",
+         lambda folder: substitute(folder, "arf_shift_slow.sdc", r"^(set_input_delay -clock clk_core -max \S+)",
+                                   r"\1 -reference_pin [get_pins {u_blank_seq.real_tick_q[2]_reg/CLK}]")),
+    Case("sdc_reason_missing", "sdc", "set_false_path without a reason",
+         lambda folder: substitute(folder, "arf_shift_fast.sdc", r"^# no hold requirement.*\n", "")),
+    Case("sdc_pin_not_found", "sdc read", "pin 'u_nothing/D' not found",
+         lambda folder: substitute(folder, "arf_shift_fast.sdc", r"\Z",
+                                   "# spoiled\nset_false_path -to [get_pins u_nothing/D]\n")),
+    Case("sdc_clock_not_found", "sdc read", "'clk_nowhere' clock not found",
+         lambda folder: substitute(folder, "arf_func_slow.sdc", r"\Z",
+                                   "set_input_delay -clock clk_nowhere -max 1.0 [get_ports rd_valid]\n")),
+    Case("liberty_supply_as_pin", "supplies", "VDD is not a pg_pin in arf_slow.lib",
+         lambda folder: substitute(folder, "arf_slow.lib", r'pg_pin\("VDD"\) \{[^}]*\}',
+                                   'pin("VDD") {\n      direction : input;\n      capacitance : 0.0000;\n    }')),
+    Case("liberty_voltage", "supplies", "VDD at 1.08 V in arf_fast.lib, the kit's fast corner is at 1.32 V",
+         lambda folder: substitute(folder, "arf_fast.lib", r"voltage_map \(VDD, [0-9.]+\)", "voltage_map (VDD, 1.08)")),
+    Case("liberty_related_missing", "supplies", "out_valid without related_power_pin VDD in arf_fast.lib",
+         lambda folder: substitute(folder, "arf_fast.lib",
+                                   r'(pin\("out_valid"\) \{\n.*\n)\s*related_power_pin : "VDD";\n', r"\1")),
+    Case("lef_top_metal2", "lef layers", "shapes on TopMetal2",
+         lambda folder: substitute(folder, "arf.lef", r"(\n  OBS\n)",
+                                   r"\1    LAYER TopMetal2 ;\n      RECT 0.000 0.000 100.000 100.000 ;\n")),
+    Case("lef_obs_layer_missing", "lef layers", "no OBS on Metal4",
+         lambda folder: substitute(folder, "arf.lef", r"^    LAYER Metal4 ;\n(?:      RECT.*\n)+", "")),
+    Case("lef_obs_hole", "lef layers", "OBS on Metal1 leaves",
+         lambda folder: substitute(folder, "arf.lef", r"(LAYER Metal1 ;\n\s*RECT \S+ \S+ \S+) \S+ ;",
+                                   r"\1 1000.000 ;")),
+    Case("lef_obs_over_pin", "lef layers", "OBS on Metal3 overlaps the pins",
+         lambda folder: substitute(folder, "arf.lef", r"(\n    LAYER Metal3 ;\n)",
+                                   r"\1      RECT 0.000 0.000 2295.510 1530.340 ;\n")),
+    Case("lef_supply_layer", "lef layers", "supply VSS on Metal5",
+         lambda folder: substitute(folder, "arf.lef", r"(PIN VSS\n(?:.*\n)*?\s*LAYER) TopMetal1", r"\1 Metal5")),
+    Case("lef_pin_inward", "lef layers", "rd_data[3] not on an edge",
+         lambda folder: substitute(folder, "arf.lef", lef_pin_rect("rd_data[3]"), rect_shifted(50.0))),
+    Case("lef_pin_layer", "lef layers", "rd_data[4] on Metal2, the west edge takes Metal3",
+         lambda folder: substitute(folder, "arf.lef", r"(PIN rd_data\[4\]\n(?:.*\n)*?\s*LAYER) Metal3", r"\1 Metal2")),
+    Case("lef_pin_side", "lef layers", "rd_data[5] on the east edge, not the west",
+         lambda folder: substitute(folder, "arf.lef", lef_pin_rect("rd_data[5]"),
+                                   rect_shifted(lef_width(folder) - 1.0))),
+    Case("loop_truncated", "loop", "no path report",
+         lambda folder: substitute(folder, "arf_loop_slow.txt", r"^Startpoint:.*", "", re.M | re.S)),
+    Case("loop_figure", "loop", "loop_slack_ns 9.999 disagrees with the path's slack",
+         lambda folder: substitute(folder, "arf_loop_slow.txt", r"^loop_slack_ns \S+", "loop_slack_ns 9.999")),
     Case("spef_same", "spef", "parasitics are identical",
          lambda folder: ((folder / "arf_fast.spef").unlink(),
                          (folder / "arf_fast.spef").symlink_to((folder / "arf_slow.spef").resolve()))),
     Case("spef_design", "spef", "names the design arf_core",
          lambda folder: substitute(folder, "arf_slow.spef", r'^\*DESIGN "arf"', '*DESIGN "arf_core"')),
+)
+
+
+# spoiled copies of the functional constraints at the slow corner, each of which must make the
+# comparison with constraints/ on the final database fail
+COMPARISON_CASES = (
+    Case("sdc_budget_moved", "check-handoff-sdc", "slacks differ by more than 5 ps",
+         lambda folder: substitute(folder, "arf_func_slow.sdc",
+                                   r"^(set_input_delay -clock clk_core -max )(\S+)(?= \[get_ports \{rd_)",
+                                   first_value_raised)),
+    Case("sdc_output_dropped", "check-handoff-sdc", "setup of rd_ready is timed under arf_func.sdc alone",
+         lambda folder: substitute(folder, "arf_func_slow.sdc", r"^set_output_delay .*\[get_ports rd_ready\]\n", "")),
 )
 
 
@@ -153,7 +234,7 @@ def main():
     parser.add_argument("--handoff", type=Path, required=True, help="a good set of views")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
-    for case in CASES:
+    for case in CASES + COMPARISON_CASES:
         build(case, args.handoff, args.out / case.name)
         print(f"{case.name}: {args.out / case.name}")
 
