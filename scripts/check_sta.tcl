@@ -54,7 +54,6 @@ foreach port $clock_ports {
 puts "clock_tree [expr {$tree_built ? "built" : "none"}] fanout_limit $tree_fanout_limit"
 
 if {$tree_built} { set ::clock_tree_built 1 }
-read_sdc $::env(CHECK_SDC)
 
 # sign-off parasitics where they belong to this database, else an estimate
 set routed 0
@@ -83,3 +82,6 @@ if {$reason eq ""} {
     estimate_parasitics -placement
     puts "parasitics estimated from placement, $reason"
 }
+
+# after the parasitics, because the port budgets take their reference from annotated clock arrivals
+read_sdc $::env(CHECK_SDC)
