@@ -39,6 +39,13 @@ BENCHES = {
         "sram": True,
         "runs": [["+case=workload"], ["+case=close_strobes"]],
     },
+    # one moment store read per burst, at the burst's channel
+    "prefetch_reads": {
+        "top": "prefetch_reads_tb",
+        "rtl": None,
+        "sram": True,
+        "runs": [["+case=workload"], ["+case=close_strobes"]],
+    },
     # register file defaults after a minimum fabric reset, against every overlap of a core reset
     "clear_release": {
         "top": "clear_release_tb",
