@@ -1,8 +1,9 @@
 `timescale 1ns/1ps
 
-module prefetch_reads_tb #(
-  parameter int MULTIPLIERS = 4
-);
+module prefetch_reads_tb;
+
+  // the design's own setting, which the bench does not override
+  localparam int MULTIPLIERS = 4;
 
   // config.hex words, as model/gen_vectors.py writes them
   localparam int CFG_PHASES = 0;
@@ -62,9 +63,7 @@ module prefetch_reads_tb #(
   logic [127:0] stim_out_data;
   logic [7:0] scan_out;
 
-  arf #(
-    .FIT_MULTIPLIERS(MULTIPLIERS)
-  ) dut (
+  arf dut (
     .clk_core(clk_core),
     .clk_fabric(clk_fabric),
     .rst_core_n(rst_core_n),
