@@ -177,3 +177,60 @@ plusargs (``test=NAME``).
        has acted (a simulation-only flag beside the assertions).
      - ``make unit`` (``test=both_resets`` from random initial values, three
        seeds), which fails on the RTL of the freeze commit
+   * - R3a
+     - The blanking cycle count was reset, but it is cleared in every cycle
+       while no tick is defined and read only once one is, so its reset
+       never changed an output.
+     - medium
+     - The reset is removed.
+     - proof resets_cycle_count (``make proofs``)
+   * - R3b
+     - The next-frame flag in the equality term of a staged burst's
+       readiness never changed it, because the writer can't pass tick 1 of
+       frame f + 1 while the last burst of frame f runs.
+     - medium
+     - The term compares with zero. The proof asserts that readiness equals
+       the full rule.
+     - proof pacing_stage_ready
+   * - R3c
+     - The ring writer's pacing arm for a writer two frames ahead of the
+       loop was never reached.
+     - medium
+     - The arm is removed, and the one-frame arm is the default.
+     - proof pacing_writer_ahead
+   * - R3d
+     - The sequencer's prefetch flag changes no port. Without it the staged
+       channel's state is read up to three times (identical data).
+     - low
+     - None: the flag saves moment-store reads. The sign-off benches see no
+       port change, so its mutant survives there.
+     - ``make unit`` (prefetch_reads: one read per burst, at its channel)
+   * - R3e
+     - The register file's clear request released one fabric cycle early
+       shows at no port within the 16-cycle minimum fabric reset. It shows
+       only for shorter fabric resets.
+     - low
+     - None: the stage belongs to a synchronizer on an asynchronous release
+       and guards against metastability, which no simulation shows.
+     - ``make unit`` (clear_release: defaults after a minimum fabric reset
+       alone and overlapped by core resets, 374 cases)
+   * - R3f
+     - The ring's bank-5 hit with an emit read on bank 4 (a surviving
+       mutant) was judged harmless by reading.
+     - low
+     - None: the comparator is needed. Under the bank rules the mutant never
+       changes the sample of an enabled read stream.
+     - proof pacing_ring_read
+   * - R4
+     - The run records gave slack figures but no path, so what limits the
+       clock was not on record.
+     - low
+     - ``make worst-paths`` reports the worst setup path of each path group
+       at the slow corner, with its clock arrivals and largest stages.
+     - run record release-1.0
+   * - R5
+     - The README's figures came from an earlier commit's build, not from
+       the head of main.
+     - low
+     - The figures come from one ``make signoff`` of a clean checkout.
+     - run record release-1.0

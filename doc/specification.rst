@@ -97,7 +97,11 @@ The writer paces itself against the moment loop so that no unread sample is
 overwritten. For group g it writes tick k of frame f + 1 only after the moment
 loop has finished group g of frame f (for k from 1 to 15) or of frame f - 1 (for
 k = 0). Until then the beat waits in the skid buffer and ``rd_ready`` is low.
-Zero-filled groups obey the same rule.
+Zero-filled groups obey the same rule. The writer is therefore never more than
+one frame ahead of the loop, and while the last burst of frame f runs it can't
+pass tick 1 of frame f + 1, so the first burst of frame f + 1 never becomes
+ready before that burst ends. The proofs pacing_writer_ahead and
+pacing_stage_ready show both from reset under these rules.
 
 Moment loop
 ~~~~~~~~~~~
