@@ -20,9 +20,11 @@ proc eco_needed {} {
     set setup [sta::worst_slack -max]
     set hold [sta::worst_slack -min]
     set slow_pins [llength [slow_clock_pins $clock_pin_slew]]
-    puts [format "eco: worst setup %.3f ns, worst hold %.3f ns, %d clock pins over %.2f ns of slew" \
-        $setup $hold $slow_pins $clock_pin_slew]
-    return [expr {$setup < 0.0 || $hold < 0.0 || $slow_pins}]
+    set slew_misses [sta::max_slew_violation_count]
+    set cap_misses [sta::max_capacitance_violation_count]
+    puts [format "eco: worst setup %.3f ns, worst hold %.3f ns, %d clock pins over %.2f ns of slew, %d slew and %d capacitance misses" \
+        $setup $hold $slow_pins $clock_pin_slew $slew_misses $cap_misses]
+    return [expr {$setup < 0.0 || $hold < 0.0 || $slow_pins || $slew_misses || $cap_misses}]
 }
 
 # pins and places of every net, to find the nets that the repair touched
@@ -59,6 +61,11 @@ detailed_placement
 foreach iterm [slow_clock_pins $clock_pin_slew] {
     buffer_pins [$iterm getNet] [list $iterm] leaf
 }
+
+# slew and capacitance first. A scan flop beside a ring bank's data pins drove 0.14 pF of route to a
+# far chain neighbour, and its macro pin read 0.648 ns against 0.595 ns in the first start of the
+# closing run
+repair_design -slew_margin 5 -cap_margin 5
 
 # the reroute after repair cost up to 50 ps on untouched paths in route-3, so the ECO repairs to 0.1 ns
 repair_timing -setup -setup_margin 0.1
