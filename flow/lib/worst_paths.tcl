@@ -23,6 +23,9 @@ set groups {
     moment_loop {{from {flops u_moment_loop?*} to {flops u_moment_loop?*}}}
     fit_sum {{from {flops u_fit?*} to {flops u_fit?total_sum_q* u_fit?total_carry_q*}}}
     sram_read {{through {pins *?u_macro/A_DOUT*} to {flops u_ring?u_bank_??read_data* u_moment_loop?u_store_*?read_data*}}}
+    ring_sample {{from {flops *} to {flops u_ring?sample_q*}}}
+    sram_inputs {{to {cells *?u_macro}}}
+    clock_gates {{to {pins *?u_cell/GATE}}}
     control {{from {flops *} to {flops u_moment_loop?u_sequencer?* u_ring_writer?* u_blank_seq?* u_axil_regs?*}}}
     rd_in {{from {inputs rd_*}}}
     rd_out {{to {outputs rd_*}}}
@@ -194,6 +197,13 @@ dict for {name queries} $groups {
     lappend summary [format "%-12s %8.3f  %s" $name $slack [get_full_name [dict get $path end]]]
     lappend details [describe $name $path]
     if {$least eq "" || $slack < [lindex $least 1]} { set least [list $name $slack] }
+}
+
+# the groups must hold the block's worst setup path, or the line that names the limit would be wrong
+set block_setup [worst_path block max {{}}]
+if {[dict get $block_setup slack] < [lindex $least 1] - 0.0005} {
+    error [format "the block's worst setup path (%.3f ns, into %s) lies outside every group" \
+        [dict get $block_setup slack] [get_full_name [dict get $block_setup end]]]
 }
 
 # hold over the whole block
