@@ -78,3 +78,23 @@ clock tree they use ideal clocks and placement-estimated wires.
      - 0
      - 995,953
      - 55,782
+   * - route-5
+     - 45db79f
+     - GDS, whole sign-off run, record failed
+     - +0.108
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 993,740
+     - 55,750
+   * - route-6
+     - 6963893
+     - GDS, whole sign-off run, electrical and record failed
+     - +0.008
+     - 0.000
+     - +0.036
+     - 0
+     - 0
+     - 995,157
+     - 55,929
