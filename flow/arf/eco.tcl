@@ -42,9 +42,52 @@ proc net_pins {} {
     return $found
 }
 
+# pins over their slew limit, read with the extracted parasitics
+proc slew_missed_pins {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set found {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+/\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend found $pin
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# loads of the pin's net that lie farther from the driver than the pin itself, by 50 um or more
+proc far_loads {block name} {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} { return {} }
+    set net [$iterm getNet]
+    set driver ""
+    foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return {} }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set reach [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) + 50 * [$block getDbUnitsPerMicron]}]
+    set far {}
+    foreach load [$net getITerms] {
+        if {$load eq $driver || $load eq $iterm || ![$load isInputSignal]} continue
+        lassign [$load getAvgXY] found load_x load_y
+        if {abs($load_x - $driver_x) + abs($load_y - $driver_y) > $reach} { lappend far $load }
+    }
+    return [list $net $driver $far]
+}
+
 if {![eco_needed]} {
     puts "eco: nothing to repair"
     return
+}
+# macro pins over their slew limit; the other misses in this session lie on the scan enable tree,
+# which both modes hold constant
+set slew_missed {}
+foreach name [slew_missed_pins] {
+    set iterm [[ord::get_db_block] findITerm $name]
+    if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} { lappend slew_missed $name }
 }
 
 set block [ord::get_db_block]
@@ -62,9 +105,23 @@ foreach iterm [slow_clock_pins $clock_pin_slew] {
     buffer_pins [$iterm getNet] [list $iterm] leaf
 }
 
-# slew and capacitance first. A scan flop beside a ring bank's data pins drove 0.14 pF of route to a
-# far chain neighbour, and its macro pin read 0.648 ns against 0.595 ns in the first start of the
-# closing run
+# a macro pin over its slew limit whose driver also reaches far loads: those loads go behind a buffer
+# beside the driver, which then sees only the short route to the pin. repair_design, which estimates the
+# routed nets again, left u_ring.u_bank_1.u_macro/A_DIN[41] at 0.637 ns, because its write-data flop
+# also starts a scan hop of about 570 um
+set slew_buffers 0
+foreach name $slew_missed {
+    lassign [far_loads $block $name] net driver far
+    if {![llength $far]} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set pins [lmap load $far { get_pins [[$load getInst] getName]/[[$load getMTerm] getName] }]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $pins \
+        -location [list [microns $driver_x] [microns $driver_y]] -buffer_name eco_slew -net_name eco_slew
+    incr slew_buffers
+}
+puts "eco: [llength $slew_missed] macro pins over their slew limit, $slew_buffers drivers relieved of far loads"
+
+# then slew and capacitance over the whole block
 repair_design -slew_margin 5 -cap_margin 5
 
 # the reroute after repair cost up to 50 ps on untouched paths in route-3, so the ECO repairs to 0.1 ns
