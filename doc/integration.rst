@@ -2,8 +2,57 @@ Cottonwood-ARF integration notes
 ================================
 
 ``arf`` is delivered as a hard macro for the chip's top level. These notes give
-what the top needs to place, power, clock and time it. Figures name the run in
-runs/ that produced them.
+what the top needs to place, power, clock and time it and cannot read from the
+views. Every figure names the run in runs/ that produced it, and the views in
+build/handoff come from the same run (release-1.0).
+
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views from the final database, and ``make
+check-handoff`` checks them against each other and against the database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - arf.gds
+     - the layout, with the kit's cells and SRAMs merged in
+   * - arf.lef
+     - the abstract: outline, signal pins, supply straps and obstructions
+   * - arf.v
+     - the final netlist, with scan and the ECO cells
+   * - arf_slow.spef, arf_fast.spef
+     - extracted parasitics of each corner
+   * - arf_slow.lib, arf_fast.lib
+     - timing models of the functional mode at each corner
+   * - arf_func_slow.sdc, arf_func_fast.sdc, arf_shift_slow.sdc, arf_shift_fast.sdc
+     - the block's constraints per mode and corner, every value a number
+   * - arf_loop_slow.txt
+     - the moment loop's worst setup paths at the slow corner
+
+The timing models describe the functional mode. They are written from the
+routed netlist with the extracted parasitics of their corner and propagated
+clocks, in a session with that corner alone. Each clock pin carries the tree's
+insertion delay, inputs have setup and hold arcs and outputs have
+clock-to-output arcs over load. No OCV derate is included, so the top applies
+its own. VDD and VSS are ``pg_pin`` groups at 1.08 V (slow) and 1.32 V (fast),
+and every signal pin names both. Shift needs no model of its own at the top.
+``scan_en`` and ``test_mode`` are static in both modes and have no arcs, the
+resets stay inactive during shift, and the ``scan_in`` and ``scan_out`` arcs of
+the functional model are the same cells and wires that shift at 25 MHz with
+16 ns outside budgets.
+
+The SDC files hold plain SDC commands only: the clocks (8.138 and 16.276 ns in
+the functional mode, 40 ns in shift), uncertainty, 5% early and late derates,
+case analysis on the test pins, driving cell and load, and port delays as
+numbers. A port delay is the outside budget counted from the mean clock arrival
+at the block's registers, so each file holds the budget plus or minus that
+arrival at its corner. Each exception carries its reason as a comment. They
+are meant for timing the block's netlist with its SPEF, and give the same port
+slacks as the project's own constraints within 1 ps (check-handoff).
 
 
 Clocks
@@ -12,12 +61,23 @@ Clocks
 ``clk_core`` and ``clk_fabric`` must come from one source with their rising
 edges aligned, because paths between them are timed as synchronous
 single-cycle paths and carry no synchronizer. Both pins sit side by side on the
-north edge, and the block balances the fabric tree to the core tree within
-150 ps. The top must deliver the two clocks to the pins with the same
-insertion delay, within its own share of that skew. The block's own insertion
-delay from the pins to its registers is about 2.5 ns at the slow corner and
-1.1 ns at the fast corner, as a mean over the registers of each tree (run
-route-4).
+north edge, and the block balances the fabric tree to the core tree. The top
+must deliver the two clocks to the pins with the same insertion delay, within
+its own share of the skew. The block's own insertion delay from the pins to its
+registers, as a mean over the registers of each tree, is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow corner
+     - fast corner
+   * - clk_core
+     - 2.38 ns
+     - 1.04 ns
+   * - clk_fabric
+     - 2.48 ns
+     - 1.07 ns
 
 ``clk_core`` is shared with the stimulation controller, whose 128-bit pattern
 bus crosses the block with exactly three register stages on every bit.
@@ -27,31 +87,99 @@ Resets
 ------
 
 Both resets are active low and may be asserted asynchronously. Each must stay
-asserted for its minimum length: 3 ``clk_core`` cycles for ``rst_core_n`` and 16
-``clk_fabric`` cycles for ``rst_fabric_n``, with the clocks running. Either
-reset may be applied alone. The block accepts nothing on a port while the logic
-behind it is in reset and for two cycles of its clock after the pin is
-released.
+asserted for its minimum length, with the clocks running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - minimum length
+     - clears
+   * - rst_core_n
+     - 3 ``clk_core`` cycles
+     - the ring writer, moment loop, fit unit, blanking sequencer and output
+       formatter. The stimulus pipeline has no reset
+   * - rst_fabric_n
+     - 16 ``clk_fabric`` cycles
+     - the AXI4-Lite register file, which then loads its defaults
+
+Either reset may be applied alone. The block accepts nothing on a port while
+the logic behind it is in reset and for two cycles of its clock after the pin
+is released.
 
 
 Test
 ----
 
-``scan_en`` and ``test_mode`` must be held at 0 in functional operation. In the
-shift mode both clocks run at 25 MHz, ``scan_en`` and ``test_mode`` are 1, and
-the eight chains are shifted through ``scan_in`` and ``scan_out`` (chains 0 to 5
-on ``clk_core``, 6 and 7 on ``clk_fabric``).
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - scan_en
+     - test_mode
+     - scan pins
+   * - func
+     - 122.88 and 61.44 MHz
+     - 0
+     - 0
+     - ``scan_in`` ignored, ``scan_out`` toggles with the flops
+   * - shift
+     - both 25 MHz
+     - 1
+     - 1
+     - eight chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 5 are on
+       ``clk_core``, 6 and 7 on ``clk_fabric``
+
+In the shift mode the resets must be held inactive. The chains hold
+7,190 flops (run release-1.0, check-scan).
+
+
+Supplies
+--------
+
+VDD and VSS are TopMetal1 straps that run north to south across the whole
+block, 4 um wide, with 4 um between the two nets and a pitch of 151.2 um for
+each net, the first at 30 um from the core's west edge, plus the ring of 5 um
+on Metal5 and TopMetal1 just inside the die. The abstract gives each strap as
+a pin. The top connects them from TopMetal2 by vias on the straps, along their
+whole length where it can.
+
+At the workload the block draws 54.9 mW at the typical corner, about
+46 mA from 1.2 V. The block keeps half of the 3% static drop limit,
+18 mV, for its own grid, and leaves the other half to the chip's grid and
+package. With the straps held at the supply, its grid drops 2.2 mV
+(0.18%) at that power (run release-1.0, sign-off ir).
 
 
 Physical
 --------
 
-The block is a rectangle of aspect 3:2. Signals use Metal1 to Metal5. The supply
-pins are TopMetal1 vertical straps across the whole block, and TopMetal2 is
-left free for the chip. The readout pins are on the west edge, the cleaned
-stream, AXI4-Lite and test pins on the east edge, and the stimulus bus enters
-on the north edge and leaves on the south edge with every output bit at the x
-position of its input bit, so that the bus can continue straight down the die.
+The block is a rectangle of 2,293.85 x 1,529.23 um, aspect 3:2. Signals use Metal1 to
+Metal5, and signal pins are 0.3 um wide and 1 um deep on the die edge, on
+Metal2 on the north and south edges and on Metal3 on the east and west edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - north
+     - ``stim_in_*``, ``stim_strobe``, ``stim_region``, both clocks and both
+       resets
+   * - south
+     - ``stim_out_*``, each data bit at the x position of its input bit
+   * - west
+     - the readout stream ``rd_*``
+   * - east
+     - the cleaned stream ``out_*``, AXI4-Lite ``s_axi_*``, ``scan_*`` and
+       ``test_mode``
+
+The abstract obstructs Metal1 to TopMetal1 over the whole block, set back from
+each pin by the layer's minimum spacing, so the top routes no signal across the
+block below TopMetal2. TopMetal2 is left to the chip over the whole block, and
+the block has no shape on it. No further keep-out is needed around the
+outline: the core already keeps 20 um from the die edge.
 
 
 Port timing
@@ -59,36 +187,67 @@ Port timing
 
 Budgets are the share of the period used outside the block, counted from the
 mean clock arrival at the block's registers, and apply to both directions of
-each interface.
+each interface, in both modes.
 
 .. list-table::
    :header-rows: 1
 
    * - interface
      - clock
-     - outside budget
+     - outside budget, func
+     - outside budget, shift
    * - rd_*
      - clk_core
+     - 3.7 ns
      - 3.7 ns
    * - out_*
      - clk_core
      - 3.3 ns
+     - 3.3 ns
    * - stim_*
      - clk_core
+     - 4.1 ns
      - 4.1 ns
    * - s_axi_*
      - clk_fabric
      - 6.5 ns
+     - 6.5 ns
+   * - scan_in, scan_out
+     - clk_core, clk_fabric
+     - 3.3 ns
+     - 16 ns
 
 Ports are driven by the equivalent of ``sg13g2_buf_4`` and loaded with 20 fF in
-the block's own timing.
+the block's own timing. The resets carry no single-cycle budget, only a bound
+of one core period from the pin.
+
+
+Neighbours
+----------
+
+The block assumes the following of the blocks around it.
+
+- The readout source sends each tick as 64 beats with ``rd_first`` on group 0,
+  may stall in any cycle, and waits while ``rd_ready`` is low. It must keep
+  pace with real time on average, because strobes are placed against a
+  real-time tick. STATUS.LAGGING is set when the lag reaches 2 ticks, and
+  STATUS.MASK_LOST when it reaches 16 and strobes can no longer be placed
+  (the interface specification, section Registers).
+- The stimulation controller drives ``stim_strobe`` and ``stim_region`` from
+  ``clk_core`` registers and takes the pattern bus after exactly three
+  ``clk_core`` cycles, whatever ``stim_in_valid`` does. A strobe is one cycle
+  high, and every cycle high is a strobe.
+- The spike detector takes the cleaned stream with valid and ready, may hold
+  ``out_ready`` low in any cycle, and reads the flags of each beat (blanked,
+  off center, unfitted, saturated) as the interface specification gives them.
+  A burst streams one beat a cycle while ``out_ready`` stays high.
 
 
 Floorplan sizes
 ---------------
 
 The outline is derived by the floorplan script from the synthesized netlist,
-so these figures follow the run named (route-4 in runs/).
+so these figures follow the run named (release-1.0 in runs/).
 
 .. list-table::
    :header-rows: 1
@@ -97,19 +256,19 @@ so these figures follow the run named (route-4 in runs/).
      - value
      - derivation
    * - standard-cell area at the floorplan
-     - 727,551 um2
+     - 724,876 um2
      - mapped cells after scan flop mapping, ABC buffers removed
    * - macro area
      - 1,086,975 um2
      - six 784.48 x 191.34 um and two 784.48 x 118.78 um macros
    * - core area
-     - 3,349,952 um2
+     - 3,347,100 um2
      - (cells + macros) / 0.54, rows snapped
    * - die
-     - 2,295.51 x 1,530.34 um
+     - 2,293.85 x 1,529.23 um
      - 3:2, core plus a margin of about 20 um on every side
    * - central column
-     - 686.1 um
+     - 684.2 um
      - core width less the two macro columns
    * - macro rows
      - 3 x 191.34 + 118.78 + 5.04 um
@@ -119,10 +278,10 @@ so these figures follow the run named (route-4 in runs/).
      - the free height shared by the cell area that each band holds, band 1
        at its floor of two macro strips and eight free rows
    * - placed cell area
-     - 845,570 um2 (57.7%)
+     - 843,306 um2 (57.7%)
      - after repair and buffering
 
-The frozen RTL synthesizes to 41,317 cells, 36,008 at the floorplan once ABC's
-buffers are removed, and the placed design holds 51,302. That corrects the
-first estimate of about 31,000 cells. The standard-cell area of 0.73 mm2 at the
-floorplan (0.85 mm2 placed) compares with the planned 0.63 mm2.
+The RTL synthesizes to 41,225 cells, 35,961 at the floorplan once ABC's
+buffers are removed, and the placed design holds 51,279. That corrects
+the first estimate of about 31,000 cells. The standard-cell area of 0.72 mm2
+at the floorplan (0.84 mm2 placed) compares with the planned 0.63 mm2.

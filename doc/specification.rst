@@ -571,9 +571,12 @@ RTL freeze
 
 The RTL is frozen at commit 459b16b. From then on, a change to the RTL needs
 a reason from a report, a review finding or a failing test, and the commit
-that makes the change gives that reason. The frozen RTL gives the sizes below
-(synthesis and floorplan of run route-4), and the outline follows from them
-at 54% starting utilization and an aspect of 3:2.
+that makes the change gives that reason. The frozen RTL gave a die of
+2,295.51 x 1,530.34 um (3,512,915 um2) at 54% starting utilization and an
+aspect of 3:2, and that outline is the limit on the die area. The review
+findings R1 and R3 (design review) removed registers after the freeze, so the
+release is slightly smaller. Its sizes are below (synthesis and floorplan of
+run release-1.0).
 
 .. list-table::
    :header-rows: 1
@@ -581,12 +584,12 @@ at 54% starting utilization and an aspect of 3:2.
    * - quantity
      - value
    * - standard cells after synthesis
-     - 663,955 um2 in 41,317 cells, 4,866 of them ABC buffers
+     - 662,149 um2 in 41,225 cells
    * - standard cells at the floorplan
-     - 727,551 um2 in 36,008 cells, scan flops mapped and ABC buffers removed
+     - 724,876 um2 in 35,961 cells, scan flops mapped and ABC buffers removed
    * - macros
      - 1,086,975 um2, six 512x64 and two 256x64 SRAMs
    * - core
-     - 2,255.04 x 1,485.54 um
+     - 2,253.12 x 1,485.54 um
    * - die
-     - 2,295.51 x 1,530.34 um
+     - 2,293.85 x 1,529.23 um (3,507,817 um2)

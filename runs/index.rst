@@ -98,3 +98,23 @@ clock tree they use ideal clocks and placement-estimated wires.
      - 0
      - 995,157
      - 55,929
+   * - route-7
+     - 22fdf36
+     - GDS, whole sign-off run stopped after electrical failed
+     - +0.121
+     - 0.000
+     - +0.034
+     - 0
+     - not run
+     - not kept
+     - not kept
+   * - release-1.0
+     - 0982323
+     - GDS, hand-off views, whole and release sign-off runs
+     - +0.120
+     - 0.000
+     - +0.036
+     - 0
+     - 0
+     - 995,694
+     - 55,998
