@@ -6,7 +6,7 @@ CHECK_CHAINS ?= $(CHECK_RESULTS)/scan_chains.json
 CHECK_THREADS ?= 4
 CHECK_PYTHON ?= python3
 CHECKS_DIR := build/checks
-CHECK_TARGETS := check-scan check-stim check-loop check-clock-trees check-util
+CHECK_TARGETS := check-scan check-scan-enable check-stim check-loop check-clock-trees check-util
 
 .PHONY: checks $(CHECK_TARGETS) check-cases
 
@@ -22,6 +22,11 @@ checks:
 check-scan:
 	$(CHECK_PYTHON) scripts/check_scan.py --odb $(CHECK_ODB) --chains $(CHECK_CHAINS) \
 		--threads $(CHECK_THREADS) --out $(CHECKS_DIR)/scan
+
+check-scan-enable:
+	$(CHECK_PYTHON) scripts/check_scan_enable.py --odb $(CHECK_ODB) \
+		--spef slow=$(CHECK_RESULTS)/final_slow.spef --spef fast=$(CHECK_RESULTS)/final_fast.spef \
+		--threads $(CHECK_THREADS) --out $(CHECKS_DIR)/scan_enable
 
 check-stim:
 	$(CHECK_PYTHON) scripts/check_stim.py --odb $(CHECK_ODB) --threads $(CHECK_THREADS) --out $(CHECKS_DIR)/stim

@@ -22,6 +22,10 @@ CASES = (
     Case("scan_mixed_clock", "check_scan.py", "tree", "tests/scan/mixed_clock.tcl", (),
          "clocked by clk_core and clk_fabric"),
     Case("scan_skipped_flop", "check_scan.py", "tree", "tests/scan/skipped_flop.tcl", (), "the chain file says"),
+    Case("scan_enable_slew_limit", "check_scan_enable.py", "tree", None,
+         ("--sdc", "tests/netlist/scan_enable_slew_limit.sdc"), "pins over a limit"),
+    Case("scan_enable_spef_missing", "check_scan_enable.py", "tree", None,
+         (), "extracted parasitics required"),
     Case("stim_pin_moved", "check_stim.py", "tree", "tests/netlist/stim_pin_moved.tcl", (),
          "stim_out_data[37] at x"),
     Case("stim_bits_swapped", "check_stim.py", "tree", "tests/netlist/stim_bits_swapped.tcl", (),
@@ -72,6 +76,11 @@ def run_case(case, args):
                *case.arguments]
     if case.script == "check_scan.py":
         command += ["--chains", args.chains]
+    if case.script == "check_scan_enable.py":
+        spefs = {"slow": args.odb.parent / "final_slow.spef", "fast": args.odb.parent / "final_fast.spef"}
+        if case.name == "scan_enable_spef_missing":
+            spefs["fast"] = folder / "no_such.spef"
+        command += [f"--spef={corner}={path}" for corner, path in spefs.items()]
     if case.script != "check_util.py":
         command += ["--threads", str(args.threads)]
     try:

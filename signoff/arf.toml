@@ -18,6 +18,12 @@ sdc = ["constraints/arf_func.sdc"]
 name = "shift"
 sdc = ["constraints/arf_shift.sdc"]
 
+# release 1.1 is a drop-in for release 1.0: the same outline, pins and pin order
+[frozen]
+start = "signoff/arf_release_1_0_pins.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the hand-off abstract of release 1.0 stays valid at the top"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

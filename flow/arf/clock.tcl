@@ -1,19 +1,52 @@
 set block [ord::get_db_block]
 set srams [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
 
+# gated leaves: each clock gate's registers in leaf groups behind leaf buffers, and the gate copied
+# once for each group of leaf buffers by location. The tree then reaches every gate copy, so no
+# gated net runs across the die, and a gated register sits two cells below the tree like an
+# ungated one. insert_buffer needs one legalization in the session first.
+detailed_placement
+set gates [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $clock_gate_cell ? $inst : [continue]} }]
+set leaves 0
+foreach gate $gates {
+    incr leaves [buffer_gate_leaves $gate $clock_leaf_sinks $clock_leaf_budget]
+}
+set copies 0
+foreach gate $gates {
+    incr copies [split_clock_gate $gate $clock_leaf_sinks $clock_gate_budget]
+}
+puts "clock: $leaves leaf buffers behind clock gates, $copies clock gate copies"
+
+# the copies load the enable and scan enable nets
+detailed_placement
+repair_design
+detailed_placement
+
 # the SRAM clock pins leave the register tree here and get lanes of their own below, which clock
 # every macro well ahead of its capture flops and its input flops
 foreach sram $srams {
     [$sram findITerm A_CLK] disconnect
 }
 
-# register trees of both clocks, each from its pin on the north edge down the central column
+# trees of both clocks, each from its pin on the north edge down the central column, to the gate
+# copies and the ungated registers
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -tree_buf $clock_tree_buffer -sink_clustering_buffer $clock_leaf_buffer \
+    -macro_clustering_size $clock_leaf_sinks -macro_clustering_max_diameter $clock_leaf_diameter \
     -sink_clustering_enable -sink_clustering_size $clock_leaf_sinks -sink_clustering_max_diameter $clock_leaf_diameter \
-    -distance_between_buffers $clock_buffer_distance -repair_clock_nets -apply_ndr none
+    -distance_between_buffers $clock_buffer_distance -repair_clock_nets -apply_ndr none \
+    -clk_nets [lmap port {clk_core clk_fabric} { [[$block findBTerm $port] getNet] getName }]
 
-# the tree builder leaves short gated trees without inner levels, so that their first buffer can
-# drive up to 32 leaf buffers. Loads beyond the fanout limit are split into groups by location.
+# the tree builder gives the ungated registers a tree of their own, balanced to the gates' tree by
+# delay buffers. Their leaf buffers move onto the nets that clock the gate copies instead, and the
+# rest of that tree is removed.
+set moved 0
+while {[set round [merge_register_leaves $clock_gate_cell $clock_leaf_sinks]]} {
+    incr moved $round
+}
+puts "clock: $moved register leaf buffers moved onto clock gate nets, [remove_idle_clock_cells] idle tree cells removed"
+
+# nets over the fanout limit are split between copies of their buffer
 set split 0
 foreach inst [$block getInsts] {
     if {![string match clkbuf* [$inst getName]]} continue
@@ -23,14 +56,14 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "clock: $split buffers split wide clock nets"
+puts "clock: $split buffer copies for wide clock nets"
 
 # SRAM lanes: a buffer beside the clk_core pin drives one lane of repeaters to each macro, down
 # the central column and then along the macro's strip to its clock pin
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set root_x [microns [$pin_box xMin]]
 set root_y [expr {[microns [$pin_box yMin]] - 20.0}]
-set sram_net [add_clock_buffer sram_root $root_x $root_y [[$block findBTerm clk_core] getNet]]
+set sram_net [add_clock_buffer sram_root $root_x $root_y [[$block findBTerm clk_core] getNet] $clock_lane_buffer]
 foreach sram $srams {
     set pin [$sram findITerm A_CLK]
     lassign [$pin getAvgXY] found pin_x pin_y
@@ -50,15 +83,18 @@ foreach sram $srams {
             set x [expr {$root_x + ($pin_x > $root_x ? 1 : -1) * ($along - $down)}]
             set y $lane_y
         }
-        set net [add_clock_buffer sram_[$sram getId]_$stage $x $y $net]
+        set net [add_clock_buffer sram_[$sram getId]_$stage $x $y $net $clock_lane_buffer]
     }
     $pin connect $net
 }
 
-# clock gates and ungated leaves that the tree builder left early are padded toward the late end
-# of their tree, and the fabric root is then delayed to the core tree's mean
+# gate copies and ungated leaves that come out early are padded toward the tree's median, the drivers
+# of late ones are upsized, and the fabric root is then delayed to the core tree's mean
 set_propagated_clock [all_clocks]
 foreach clock {clk_core clk_fabric} {
     balance_groups $clock $balance_percentile $balance_tolerance $balance_passes -placement
 }
+
+# the fabric root's delay buffers are measured at legal places, since they start stacked on one spot
+detailed_placement
 delay_fabric_root $clock_tree_match $fabric_delay_limit -placement

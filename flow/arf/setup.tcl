@@ -80,15 +80,27 @@ set scan_chains {
 set scan_stripe 40.0
 
 # clock trees
+# The tree carries only small buffers: buf_4 along the trunk with a repeater every 300 um, and buf_2
+# leaves. A leaf buffer drives up to 50 fF, about 105 ps of slew at the typical corner against the
+# limit of 150 ps, and a clock gate, which has one size only, up to 28 fF (about 120 ps). A load is a
+# 3 fF pin plus 0.145 fF/um of wire.
 set clock_root_buffer sg13g2_buf_16
-set clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4}
+set clock_tree_buffer sg13g2_buf_4
+set clock_leaf_buffer sg13g2_buf_2
+set clock_lane_buffer sg13g2_buf_8
+set clock_gate_cell sg13g2_slgcp_1
 set clock_leaf_sinks 8
 set clock_leaf_diameter 60
-set clock_buffer_distance 200
+set clock_leaf_budget 0.050
+set clock_gate_budget 0.028
+set clock_sink_cap 0.003
+set clock_wire_cap 0.000145
+set clock_buffer_distance 300
 set sram_lane_spacing 250.0
-set balance_percentile 0.85
-set balance_tolerance 0.05
-set balance_passes 6
+set balance_percentile 0.5
+set balance_tolerance 0.07
+set balance_passes 5
 # the fabric root stops 50 to 150 ps early, since routing delays the long fabric trunk by about 0.1 ns more
 set clock_tree_match 0.15
 set fabric_delay_limit 20

@@ -7,10 +7,9 @@ proc mean {values} {
 # a buffer of the tree's smaller size that drives a new clock net. Buffers and nets take different
 # prefixes, as the tree builder's do: a net named like an instance breaks the reading of its SPEF
 # nodes (STA-1652).
-proc add_clock_buffer {name x y input_net} {
-    global clock_buffers
+proc add_clock_buffer {name x y input_net master} {
     set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] clkbuf_$name]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_$name]
     if {$inst eq "NULL"} { error "clock: an instance clkbuf_$name exists already" }
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus PLACED
@@ -24,7 +23,7 @@ proc add_clock_buffer {name x y input_net} {
 # a buffer in front of some loads of a net, placed among them; insert_buffer appends a number to
 # the names that it is given, so the new net is found from the buffer
 proc buffer_pins {net iterms prefix} {
-    global clock_buffers
+    global clock_leaf_buffer
     set xs {}
     set ys {}
     foreach iterm $iterms {
@@ -33,33 +32,50 @@ proc buffer_pins {net iterms prefix} {
         lappend ys [microns $y]
     }
     set pins [lmap iterm $iterms { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-    set buffer [insert_buffer -buffer_cell [lindex $clock_buffers 0] -net [get_nets [$net getName]] -load_pins $pins \
+    set buffer [insert_buffer -buffer_cell $clock_leaf_buffer -net [get_nets [$net getName]] -load_pins $pins \
         -location [list [mean $xs] [mean $ys]] -buffer_name clkbuf_$prefix -net_name clknet_$prefix]
     set output [[[sta::sta_to_db_inst $buffer] findITerm X] getNet]
     $output setSigType CLOCK
     return $output
 }
 
-# the loads of a clock net in groups of at most limit by location, each behind a buffer of its own
+# a clock net with more loads than the limit keeps its buffer for one group of them by location, and
+# copies of the buffer on the same input drive the others, so that no level is added
 proc split_clock_loads {net limit} {
+    set block [ord::get_db_block]
     set loads {}
+    set driver ""
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
             lassign [$iterm getAvgXY] found x y
             lappend loads [list $iterm [microns $x] [microns $y]]
+        } elseif {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
         }
     }
-    if {[llength $loads] <= $limit} { return 0 }
-    set groups [expr {int(ceil(double([llength $loads]) / $limit))}]
-    set xs [lmap load $loads { lindex $load 1 }]
-    set ys [lmap load $loads { lindex $load 2 }]
-    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set loads [lsort -real -index $index $loads]
-    for {set group 0} {$group < $groups} {incr group} {
-        set members [lrange $loads [expr {$group * [llength $loads] / $groups}] [expr {($group + 1) * [llength $loads] / $groups - 1}]]
-        buffer_pins $net [lmap load $members { lindex $load 0 }] split
+    if {[llength $loads] <= $limit || $driver eq ""} { return 0 }
+    set input [[$driver findITerm A] getNet]
+    set copy 0
+    foreach group [location_groups $loads $limit 1.0] {
+        if {$copy} {
+            set x [mean [lmap load $group { lindex $load 1 }]]
+            set y [mean [lmap load $group { lindex $load 2 }]]
+            set inst [odb::dbInst_create $block [$driver getMaster] [$driver getName]_copy$copy]
+            $inst setLocation [dbu $x] [dbu $y]
+            $inst setPlacementStatus PLACED
+            [$inst findITerm A] connect $input
+            set output [odb::dbNet_create $block [$net getName]_copy$copy]
+            $output setSigType CLOCK
+            [$inst findITerm X] connect $output
+            foreach load $group {
+                set iterm [lindex $load 0]
+                $iterm disconnect
+                $iterm connect $output
+            }
+        }
+        incr copy
     }
-    return $groups
+    return [expr {$copy - 1}]
 }
 
 proc tree_means {} {
@@ -89,8 +105,10 @@ proc group_entry {register} {
 }
 
 # clock groups whose mean insertion at the slow corner lies more than tolerance below the given
-# percentile of the tree's registers, taken once, get one buffer in front of their entry pin a pass
+# percentile of the tree's registers, taken once, get one buffer in front of their entry pin a pass.
+# Groups as late beyond it get a stronger driver on the net of their entry pin.
 proc balance_groups {clock percentile tolerance passes parasitics} {
+    global clock_buffers
     set added 0
     set target ""
     for {set pass 0} {$pass < $passes} {incr pass} {
@@ -108,16 +126,37 @@ proc balance_groups {clock percentile tolerance passes parasitics} {
             set target [lindex $sorted [expr {int($percentile * ([llength $sorted] - 1))}]]
         }
         set early 0
+        set late 0
+        set drivers {}
         dict for {entry values} $groups {
-            if {[mean $values] >= $target - $tolerance} continue
-            buffer_pins [$entry getNet] [list $entry] pad
-            incr early
+            set mean [mean $values]
+            if {$mean < $target - $tolerance} {
+                buffer_pins [$entry getNet] [list $entry] pad
+                incr early
+            } elseif {$mean > $target + $tolerance} {
+                dict set drivers [net_driver [$entry getNet]] 1
+            }
         }
-        incr added $early
-        puts [format "clock: %s pass %d, target %.3f ns, %d early groups" $clock $pass $target $early]
-        if {!$early} break
+        foreach driver [dict keys $drivers] {
+            if {$driver eq ""} continue
+            set master [[$driver getMaster] getName]
+            set index [lsearch $clock_buffers $master]
+            if {$index < 0 || $index == [llength $clock_buffers] - 1} continue
+            $driver swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$index + 1}]]]
+            incr late
+        }
+        incr added [expr {$early + $late}]
+        puts [format "clock: %s pass %d, target %.3f ns, %d early groups, %d drivers of late groups upsized" $clock $pass $target $early $late]
+        if {!$early && !$late} break
     }
     return $added
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
 }
 
 # the fabric root delayed until the tree's mean insertion meets the core tree's at the slow corner
@@ -139,4 +178,235 @@ proc delay_fabric_root {match limit parasitics} {
     puts [format "clock: %d delay buffers at the fabric root, mean insertion %.3f ns core, %.3f ns fabric" \
         $delays [dict get $means clk_core] [dict get $means clk_fabric]]
     return $delays
+}
+
+# loads in groups of at most limit whose pins and wire stay within the load budget of their driver,
+# split in halves across the longer side of their box. The wire is taken as 1.2 times the half
+# perimeter of the group's box, a Steiner tree's usual length for up to eight pins.
+proc location_groups {loads limit budget} {
+    global clock_sink_cap clock_wire_cap
+    if {[llength $loads] < 2} { return [list $loads] }
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set load [expr {[llength $loads] * $clock_sink_cap + 1.2 * ($width + $height) * $clock_wire_cap}]
+    if {[llength $loads] <= $limit && $load <= $budget} { return [list $loads] }
+    set loads [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set groups [expr {max(2, int(ceil(double([llength $loads]) / $limit)))}]
+    set half [expr {($groups / 2) * [llength $loads] / $groups}]
+    return [concat [location_groups [lrange $loads 0 [expr {$half - 1}]] $limit $budget] \
+        [location_groups [lrange $loads $half end] $limit $budget]]
+}
+
+# a clock gate and copies of it, each placed among a group of at most limit of the gate's loads
+proc split_clock_gate {gate limit budget} {
+    set block [ord::get_db_block]
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} { return 0 }
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm [microns $x] [microns $y]]
+        }
+    }
+    set groups [location_groups $loads $limit $budget]
+    set copy 0
+    foreach group $groups {
+        set x [mean [lmap load $group { lindex $load 1 }]]
+        set y [mean [lmap load $group { lindex $load 2 }]]
+        if {$copy == 0} {
+            set inst $gate
+            set net $output
+        } else {
+            set inst [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$copy]
+            foreach pin {CLK GATE SCE} {
+                [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block [$output getName]_copy$copy]
+            $net setSigType CLOCK
+            [$inst findITerm GCLK] connect $net
+            foreach load $group {
+                set iterm [lindex $load 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        $inst setLocation [dbu $x] [dbu $y]
+        $inst setPlacementStatus PLACED
+        incr copy
+    }
+    return [expr {$copy - 1}]
+}
+
+# the clock port at the root of a clock net
+proc clock_port {net} {
+    while {![llength [$net getBTerms]]} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+
+# leaf buffers of the ungated register trees moved onto the nets that drive clock gates, so that every
+# register lies one leaf driver below the same level of its clock's tree; the register tree above
+# them is then removed
+proc merge_register_leaves {gate_master limit} {
+    set block [ord::get_db_block]
+    set hosts {}
+    set leaves {}
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set net [$output getNet]
+        if {$net eq "NULL"} continue
+        set gates 0
+        set flops 0
+        set others 0
+        set dummies {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[is_dummy_load [$iterm getInst]]} {
+                lappend dummies [$iterm getInst]
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            set clock_pin [expr {[[$iterm getMTerm] getName] eq "CLK"}]
+            if {$clock_pin && [$master getName] eq $gate_master} {
+                incr gates
+            } elseif {$clock_pin && [is_flop [$iterm getInst]]} {
+                incr flops
+            } else {
+                incr others
+            }
+        }
+        if {$gates && !$flops && !$others && $gates + [llength $dummies] < $limit} {
+            lassign [$output getAvgXY] found x y
+            dict set hosts [$net getName] [list $net [expr {$limit - $gates - [llength $dummies]}] [microns $x] [microns $y] [clock_port $net]]
+        } elseif {$flops && !$gates && !$others && ![behind_clock_gate $inst $gate_master] && ![drives_gates [[$inst findITerm A] getNet] $gate_master]} {
+            lappend leaves [list $inst [clock_port $net] $dummies]
+        }
+    }
+    set moved 0
+    foreach entry $leaves {
+        lassign $entry leaf port dummies
+        foreach dummy $dummies { odb::dbInst_destroy $dummy }
+        lassign [$leaf getLocation] x y
+        set x [microns $x]
+        set y [microns $y]
+        set best ""
+        dict for {name host} $hosts {
+            lassign $host net free host_x host_y host_port
+            if {!$free || $host_port ne $port} continue
+            set distance [expr {abs($host_x - $x) + abs($host_y - $y)}]
+            if {$best eq "" || $distance < [lindex $best 1]} { set best [list $name $distance] }
+        }
+        if {$best eq ""} { error "clock: no clock gate net left for leaf [$leaf getName]" }
+        set name [lindex $best 0]
+        lassign [dict get $hosts $name] net free host_x host_y host_port
+        [$leaf findITerm A] disconnect
+        [$leaf findITerm A] connect $net
+        dict set hosts $name [list $net [expr {$free - 1}] $host_x $host_y $host_port]
+        incr moved
+    }
+    return $moved
+}
+
+# whether a buffer's input comes straight from a clock gate
+proc behind_clock_gate {inst gate_master} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $gate_master} { return 1 }
+    }
+    return 0
+}
+
+# whether a net clocks any clock gate
+proc drives_gates {net gate_master} {
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $gate_master} { return 1 }
+    }
+    return 0
+}
+
+# a load that the tree builder adds for balance, with its output open
+proc is_dummy_load {inst} {
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} { return 0 }
+    set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
+    return [expr {[$output getNet] eq "NULL"}]
+}
+
+# clock buffers and inverters that no longer lead to a clock pin; dummy loads stay on live nets
+proc remove_idle_clock_cells {} {
+    set block [ord::get_db_block]
+    set removed 0
+    while 1 {
+        set idle {}
+        foreach inst [$block getInsts] {
+            if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+            set input [$inst findITerm A]
+            set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
+            set in_net [$input getNet]
+            if {$in_net eq "NULL" || [$in_net getSigType] ne "CLOCK"} continue
+            set driven 0
+            foreach iterm [$in_net getITerms] { if {[$iterm isOutputSignal]} { set driven 1 } }
+            if {[llength [$in_net getBTerms]]} { set driven 1 }
+            set out_net [$output getNet]
+            set loads 0
+            if {$out_net ne "NULL"} {
+                foreach iterm [$out_net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+            }
+            # a net left with only dummy loads is idle as well
+            set live 0
+            if {$out_net ne "NULL"} {
+                foreach iterm [$out_net getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set load [$iterm getInst]
+                    set load_out [$load findITerm [expr {[$load findITerm X] ne "NULL" ? "X" : "Y"}]]
+                    if {$load_out eq "NULL" || [$load_out getNet] ne "NULL"} { set live 1 }
+                }
+            }
+            if {!$driven || ($out_net ne "NULL" && !$live)} { lappend idle $inst }
+        }
+        if {![llength $idle]} break
+        foreach inst $idle {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                $iterm disconnect
+                if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+            }
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    return $removed
+}
+
+# the registers of a clock gate in leaf groups, each behind a leaf buffer on the gate's output
+proc buffer_gate_leaves {gate limit budget} {
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} { return 0 }
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm [microns $x] [microns $y]]
+        }
+    }
+    set count 0
+    foreach group [location_groups $loads $limit $budget] {
+        buffer_pins $output [lmap load $group { lindex $load 0 }] leaf
+        incr count
+    }
+    return $count
 }
