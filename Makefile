@@ -97,6 +97,17 @@ cts: detail-place
 		--outputs $(RESULTS)/10_cts.odb $(REPORTS)/10_cts.txt -- $(OPENROAD) flow/lib/cts.tcl
 	@grep -E "^(wns|tns|hold|moment|sram)|^clock trees" $(REPORTS)/10_cts.txt
 
+# power of the tree stage at the typical corner with the workload activity of a sign-off run, an
+# early figure for judging a tree
+TREE_ACTIVITY ?= build/signoff/arf/activity/activity.tcl
+
+.PHONY: tree-power
+tree-power: cts
+	@test -f $(TREE_ACTIVITY) || { echo "tree-power: no activity file $(TREE_ACTIVITY)"; exit 1; }
+	@TREE_ODB=$(RESULTS)/10_cts.odb TREE_ACTIVITY=$(TREE_ACTIVITY) $(OPENROAD) scripts/tree_power.tcl \
+		> $(REPORTS)/10_tree_power.txt || { tail -5 $(REPORTS)/10_tree_power.txt; exit 1; }
+	@grep -E "^(Clock|Sequential|Combinational|Macro|Total) |^clock_" $(REPORTS)/10_tree_power.txt
+
 # detailed routing starts only from a global route without overflow and with setup nearly met
 global-route: cts
 	@$(STAMP) $(STAMPS)/11_global_route --log $(LOGS)/11_global_route.log \

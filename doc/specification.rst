@@ -357,13 +357,39 @@ capture edge. The clock pins stand side by side on the north edge, and the
 fabric tree's insertion delay is matched to the core tree's within 150 ps.
 
 Both trees run from the north edge down the central column, with at most
-eight loads on every clock net because of the kit's fanout limit. Clock gate
-groups that come out early are padded to a common insertion delay, and the
-fabric tree's root is delayed until its mean matches the core tree's. The
-eight SRAM clock pins are driven by their own chains of buffers from the
-``clk_core`` pin and lead their capture flops by 0.7 to 1.5 ns at the slow
-corner. That moves margin from the SRAMs' input paths, which have about 5 ns
-to spare, to their read paths.
+eight loads on every clock net because of the kit's fanout limit. The trunk
+carries buf_4 repeaters, and every register hangs below it through two small
+cells. A gated register is driven by a buf_2 leaf buffer below a copy of its clock
+gate. An ungated register is driven by a buf_2 leaf buffer on a net that also
+clocks gate copies, mostly behind one buf_2 pad that stands where a gate copy
+would. Each
+clock gate of the RTL is copied once for each local group of its leaf buffers,
+so no gated net crosses the die and the trunk reaches every copy at the same
+depth as an ungated leaf. The load limits follow from the slew limit of 150 ps
+at the typical corner.
+
+.. list-table:: Clock tree cells
+   :header-rows: 1
+
+   * - cell
+     - drives
+     - load at most
+   * - sg13g2_buf_4
+     - the trunk, one repeater every 300 um
+     - eight buffers or clock gates
+   * - sg13g2_slgcp_1 (a copy of a clock gate)
+     - leaf buffers of its group
+     - 28 fF (about 120 ps of slew)
+   * - sg13g2_buf_2
+     - registers of one leaf group
+     - 50 fF (about 105 ps of slew)
+
+Groups whose mean insertion delay lies below the tree's median are padded, and
+the drivers of late groups are upsized. The fabric tree's root is then delayed
+until its mean matches the core tree's. The eight SRAM clock pins are driven by
+their own chains of buffers from the ``clk_core`` pin and lead their capture
+flops by 0.7 to 1.5 ns at the slow corner. That moves margin from the SRAMs'
+input paths, which have about 5 ns to spare, to their read paths.
 
 Resets
 ~~~~~~

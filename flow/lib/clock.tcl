@@ -105,10 +105,11 @@ proc group_entry {register} {
 }
 
 # clock groups whose mean insertion at the slow corner lies more than tolerance below the given
-# percentile of the tree's registers, taken once, get one buffer in front of their entry pin a pass.
-# Groups as late beyond it get a stronger driver on the net of their entry pin.
+# percentile of the tree's registers, taken once, get a pad in front of their entry pins a pass: one
+# pad for the early entries of each net, or one ahead of the net's driver when all its loads are
+# early. Groups as late beyond it get the first buffer above them that has a larger size upsized.
 proc balance_groups {clock percentile tolerance passes parasitics} {
-    global clock_buffers
+    global clock_upsizes
     set added 0
     set target ""
     for {set pass 0} {$pass < $passes} {incr pass} {
@@ -128,22 +129,41 @@ proc balance_groups {clock percentile tolerance passes parasitics} {
         set early 0
         set late 0
         set drivers {}
+        set early_entries {}
         dict for {entry values} $groups {
             set mean [mean $values]
             if {$mean < $target - $tolerance} {
-                buffer_pins [$entry getNet] [list $entry] pad
-                incr early
+                dict lappend early_entries [[$entry getNet] getName] $entry
             } elseif {$mean > $target + $tolerance} {
                 dict set drivers [net_driver [$entry getNet]] 1
             }
         }
+        # a net whose loads are all early entries gets one pad ahead of its driver instead
+        dict for {name entries} $early_entries {
+            set net [[ord::get_db_block] findNet $name]
+            set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] && ![is_dummy_load [$iterm getInst]] ? $iterm : [continue]} }]
+            set driver [net_driver $net]
+            if {[llength $entries] == [llength $loads] && [llength $loads] > 1 && $driver ne "" && [$driver findITerm A] ne "NULL"} {
+                set input [$driver findITerm A]
+                buffer_pins [$input getNet] [list $input] pad
+            } else {
+                buffer_pins $net $entries pad
+            }
+            incr early
+        }
         foreach driver [dict keys $drivers] {
-            if {$driver eq ""} continue
-            set master [[$driver getMaster] getName]
-            set index [lsearch $clock_buffers $master]
-            if {$index < 0 || $index == [llength $clock_buffers] - 1} continue
-            $driver swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$index + 1}]]]
-            incr late
+            # the first buffer up the tree that has a larger size left
+            for {set level 0} {$driver ne "" && $level < 3} {incr level} {
+                set index [lsearch $clock_upsizes [[$driver getMaster] getName]]
+                if {$index >= 0 && $index < [llength $clock_upsizes] - 1} {
+                    $driver swapMaster [[ord::get_db] findMaster [lindex $clock_upsizes [expr {$index + 1}]]]
+                    incr late
+                    break
+                }
+                set input [$driver findITerm A]
+                if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+                set driver [net_driver [$input getNet]]
+            }
         }
         incr added [expr {$early + $late}]
         puts [format "clock: %s pass %d, target %.3f ns, %d early groups, %d drivers of late groups upsized" $clock $pass $target $early $late]
