@@ -40,6 +40,8 @@ module arf_fit #(
   localparam int PASSES = 4 / FIT_MULTIPLIERS;
   localparam int STAGES = 2 + PASSES;
   localparam int SUM_BITS = 52;
+  localparam int TOTAL_SUM_BITS = (FIT_MULTIPLIERS == 4) ? SUM_BITS - 1 : SUM_BITS;
+  localparam logic [SUM_BITS-1:0] TOTAL_SUM_ONES = (FIT_MULTIPLIERS == 4) ? SUM_BITS'(1) << (SUM_BITS - 1) : '0;
   localparam logic [4:0] UNFITTED_CODE = 5'b10000;
 
   function automatic int alignment(int order);
@@ -58,6 +60,14 @@ module arf_fit #(
       2: return 28;
       default: return 31;
     endcase
+  endfunction
+
+  // a column's partial products add up to less than 2^(moment_bits + 18), so from that bit up the
+  // product sum holds only the ones of the booth sign correction and the carry above it only zeros.
+  // these bits are not registered. carry bits 0, 2, 4 and 6 are always zero as well, since the tree
+  // has too few rows at its lowest bits to carry into them
+  function automatic int held_bits(int order);
+    return moment_bits(order) + 18;
   endfunction
 
   function automatic logic [26:0] booth(input logic [17:0] weight, input logic flip);
@@ -88,8 +98,8 @@ module arf_fit #(
   logic [SUM_BITS-1:0]   total_sum;
   logic [SUM_BITS-1:0]   total_carry;
   logic                  total_clk;
-  logic [SUM_BITS-1:0]   total_sum_q;
-  logic [SUM_BITS-1:0]   total_carry_q;
+  logic [TOTAL_SUM_BITS-1:0] total_sum_q;
+  logic [SUM_BITS-1:5]   total_carry_q;
   logic [SUM_BITS-1:0]   total;
   logic                  quotient_clk;
   logic [22:0]           quotient_q;
@@ -169,13 +179,16 @@ module arf_fit #(
     assign weights_pending = 1'b0;
 
     for (genvar order = 0; order < 4; order++) begin : g_column
+      localparam int HELD_BITS = held_bits(order);
+
       logic                                  digit_clk;
       logic [26:0]                           digit_q;
       logic [SUM_BITS-alignment(order)-1:0]  product_sum;
       logic [SUM_BITS-alignment(order)-1:0]  product_carry;
       logic                                  product_clk;
-      logic [SUM_BITS-alignment(order)-1:0]  product_sum_q;
-      logic [SUM_BITS-alignment(order)-1:0]  product_carry_q;
+      logic [HELD_BITS-1:0]                  product_sum_q;
+      logic [HELD_BITS:7]                    product_carry_q;
+      logic [2:0]                            product_carry_low_q;
       logic [moment_bits(order)-1:0]         moment;
 
       arf_clock_gate u_digit_gate (
@@ -222,12 +235,13 @@ module arf_fit #(
       );
 
       always_ff @(posedge product_clk) begin
-        product_sum_q <= product_sum;
-        product_carry_q <= product_carry;
+        product_sum_q <= product_sum[HELD_BITS-1:0];
+        product_carry_q <= product_carry[HELD_BITS:7];
+        product_carry_low_q <= {product_carry[5], product_carry[3], product_carry[1]};
       end
 
-      assign column_sum[order] = SUM_BITS'(product_sum_q) << alignment(order);
-      assign column_carry[order] = SUM_BITS'(product_carry_q) << alignment(order);
+      assign column_sum[order] = SUM_BITS'({{(SUM_BITS - alignment(order) - HELD_BITS){1'b1}}, product_sum_q}) << alignment(order);
+      assign column_carry[order] = SUM_BITS'({product_carry_q, 1'b0, product_carry_low_q[2], 1'b0, product_carry_low_q[1], 1'b0, product_carry_low_q[0], 1'b0}) << alignment(order);
     end
   end else begin : g_two
     // pass 0 takes columns 0 and 1, pass 1 columns 2 and 3 in the next cycle
@@ -250,6 +264,8 @@ module arf_fit #(
     end
 
     for (genvar index = 0; index < 2; index++) begin : g_multiplier
+      localparam int HELD_BITS = held_bits(index + 2);
+
       logic                                  digit_clk;
       logic [26:0]                           digit_q;
       logic [4:0]                            column;
@@ -257,10 +273,12 @@ module arf_fit #(
       logic [SUM_BITS-alignment(index+2)-1:0] product_carry;
       logic                                  first_clk;
       logic                                  second_clk;
-      logic [SUM_BITS-alignment(index+2)-1:0] first_sum_q;
-      logic [SUM_BITS-alignment(index+2)-1:0] first_carry_q;
-      logic [SUM_BITS-alignment(index+2)-1:0] second_sum_q;
-      logic [SUM_BITS-alignment(index+2)-1:0] second_carry_q;
+      logic [HELD_BITS-1:0]                  first_sum_q;
+      logic [HELD_BITS:7]                    first_carry_q;
+      logic [2:0]                            first_carry_low_q;
+      logic [HELD_BITS-1:0]                  second_sum_q;
+      logic [HELD_BITS:7]                    second_carry_q;
+      logic [2:0]                            second_carry_low_q;
       logic [moment_bits(index+2)-1:0]       moment;
 
       assign column = first_select ? 5'(index + 2) : 5'(index);
@@ -300,8 +318,9 @@ module arf_fit #(
       );
 
       always_ff @(posedge first_clk) begin
-        first_sum_q <= product_sum;
-        first_carry_q <= product_carry;
+        first_sum_q <= product_sum[HELD_BITS-1:0];
+        first_carry_q <= product_carry[HELD_BITS:7];
+        first_carry_low_q <= {product_carry[5], product_carry[3], product_carry[1]};
       end
 
       arf_clock_gate u_second_gate (
@@ -312,14 +331,15 @@ module arf_fit #(
       );
 
       always_ff @(posedge second_clk) begin
-        second_sum_q <= product_sum;
-        second_carry_q <= product_carry;
+        second_sum_q <= product_sum[HELD_BITS-1:0];
+        second_carry_q <= product_carry[HELD_BITS:7];
+        second_carry_low_q <= {product_carry[5], product_carry[3], product_carry[1]};
       end
 
-      assign column_sum[index] = SUM_BITS'(first_sum_q) << alignment(index);
-      assign column_carry[index] = SUM_BITS'(first_carry_q) << alignment(index);
-      assign column_sum[index+2] = SUM_BITS'(second_sum_q) << alignment(index+2);
-      assign column_carry[index+2] = SUM_BITS'(second_carry_q) << alignment(index+2);
+      assign column_sum[index] = SUM_BITS'({{(SUM_BITS - alignment(index+2) - HELD_BITS){1'b1}}, first_sum_q}) << alignment(index);
+      assign column_carry[index] = SUM_BITS'({first_carry_q, 1'b0, first_carry_low_q[2], 1'b0, first_carry_low_q[1], 1'b0, first_carry_low_q[0], 1'b0}) << alignment(index);
+      assign column_sum[index+2] = SUM_BITS'({{(SUM_BITS - alignment(index+2) - HELD_BITS){1'b1}}, second_sum_q}) << alignment(index+2);
+      assign column_carry[index+2] = SUM_BITS'({second_carry_q, 1'b0, second_carry_low_q[2], 1'b0, second_carry_low_q[1], 1'b0, second_carry_low_q[0], 1'b0}) << alignment(index+2);
     end
   end
 
@@ -343,13 +363,16 @@ module arf_fit #(
     .gated_clk(total_clk)
   );
 
+  // bits 4:0 of the total carry are always zero, as few operands reach the lowest bits of the tree.
+  // with four multipliers the top bit of the total sum is always one, set by the constant ones of the
+  // column sums alone, while two multipliers shift the first pass's ones out. neither is registered
   always_ff @(posedge total_clk) begin
-    total_sum_q <= total_sum;
-    total_carry_q <= total_carry;
+    total_sum_q <= total_sum[TOTAL_SUM_BITS-1:0];
+    total_carry_q <= total_carry[SUM_BITS-1:5];
   end
 
   // carry-propagate add, quotient by 2^29 and exact-half test
-  assign total = total_sum_q + total_carry_q;
+  assign total = (SUM_BITS'(total_sum_q) | TOTAL_SUM_ONES) + {total_carry_q, 5'd0};
 
   arf_clock_gate u_quotient_gate (
     .clk(clk),

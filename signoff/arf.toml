@@ -36,10 +36,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement, so scan_out is tied low in the RTL"
 
-[[retimed]]
-registers = ["u_fit.column_sum*"]
-reason = "the top three or four bits of each column's product sum register always hold ones from the Booth sign correction, so synthesis replaces those flops by constants; signoff reads them as column_sum"
-
 [[timing.macro_pin]]
 name = ["*u_macro/A_DOUT*"]
 reason = "the SRAM views give max_capacitance 6.4e-14 in picofarads, a unit slip for the 64 fF where their load tables end; the SDC holds these pins to 64 fF"
