@@ -22,12 +22,17 @@ proc eco_needed {} {
     set slow_pins [llength [slow_clock_pins $clock_pin_slew]]
     set slew_misses [sta::max_slew_violation_count]
     set cap_misses [sta::max_capacitance_violation_count]
-    puts [format "eco: worst setup %.3f ns, worst hold %.3f ns, %d clock pins over %.2f ns of slew, %d slew and %d capacitance misses" \
-        $setup $hold $slow_pins $clock_pin_slew $slew_misses $cap_misses]
+    set arrivals [dict values [dict filter [clock_arrivals clk_core slow] script {pin time} {
+        expr {![[[sta::sta_to_db_inst [[get_pins $pin] instance]] getMaster] isBlock]}
+    }]]
+    set skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+    puts [format "eco: worst setup %.3f ns, worst hold %.3f ns, %d clock pins over %.2f ns of slew, %d slew and %d capacitance misses, core skew %.3f ns" \
+        $setup $hold $slow_pins $clock_pin_slew $slew_misses $cap_misses $skew]
     return [expr {$setup < 0.0 || $hold < 0.0 || $slow_pins || $slew_misses || $cap_misses}]
 }
 
-# pins and places of every net, to find the nets that the repair touched
+# pins, masters and places of every net, to find the nets that the repair touched; a resized cell
+# has other pin shapes, so its nets are routed again too
 proc net_pins {} {
     set found {}
     foreach net [[ord::get_db_block] getNets] {
@@ -35,7 +40,7 @@ proc net_pins {} {
         set pins {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend pins [$inst getName]/[[$iterm getMTerm] getName]/[$inst getLocation]/[$inst getOrient]
+            lappend pins [$inst getName]/[[$inst getMaster] getName]/[[$iterm getMTerm] getName]/[$inst getLocation]/[$inst getOrient]
         }
         dict set found [$net getName] [lsort $pins]
     }

@@ -80,10 +80,10 @@ set scan_chains {
 set scan_stripe 40.0
 
 # clock trees
-# The tree carries only small buffers: buf_4 along the trunk with a repeater every 300 um, and buf_2
-# leaves. A leaf buffer drives up to 50 fF, about 105 ps of slew at the typical corner against the
-# limit of 150 ps, and a clock gate, which has one size only, up to 28 fF (about 120 ps). A load is a
-# 3 fF pin plus 0.145 fF/um of wire.
+# The trunk carries buf_4 with a repeater every 300 um, and the leaves buf_2. A leaf buffer drives
+# up to 50 fF, about 105 ps of slew at the typical corner against the limit of 150 ps, and a clock
+# gate, which has one size only, up to 28 fF (about 120 ps). A load is a 3 fF pin plus 0.145 fF/um
+# of wire.
 set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4}
 set clock_tree_buffer sg13g2_buf_4

@@ -41,10 +41,9 @@ detailed_placement
 global_route -congestion_iterations 50 -congestion_report_file $reports/11_congestion.rpt -allow_congestion -verbose
 set first_overflow [overflow $reports/11_congestion.rpt]
 
-# the trees again with routed clock nets: gates padded, fabric root delayed to the core mean
-foreach clock {clk_core clk_fabric} {
-    balance_groups $clock $balance_percentile $balance_tolerance $balance_passes -global_routing
-}
+# the fabric root delayed again to the core mean with routed clock nets. The groups are not balanced
+# again here: pads placed from the global route's estimates made route-9's groups up to 0.3 ns late
+# once routed.
 delay_fabric_root $clock_tree_match $fabric_delay_limit -global_routing
 reroute_moved
 
