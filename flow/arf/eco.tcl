@@ -103,12 +103,26 @@ foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMas
 remove_fillers
 global_route -start_incremental
 
-# each slow clock pin gets a leaf buffer beside it; insert_buffer divides by zero until the
-# legalizer has run once in the session
+# the driver of a slow clock pin is upsized, which keeps the tree's depth; a pin behind a clock
+# gate, which has one size, gets a leaf buffer beside it instead. insert_buffer divides by zero until
+# the legalizer has run once in the session.
 detailed_placement
+set upsized {}
 foreach iterm [slow_clock_pins $clock_pin_slew] {
-    buffer_pins [$iterm getNet] [list $iterm] leaf
+    set driver [net_driver [$iterm getNet]]
+    set index -1
+    if {$driver ne ""} {
+        if {[dict exists $upsized [$driver getName]]} continue
+        set index [lsearch $clock_upsizes [[$driver getMaster] getName]]
+    }
+    if {$index >= 0 && $index < [llength $clock_upsizes] - 1} {
+        $driver swapMaster [[ord::get_db] findMaster [lindex $clock_upsizes [expr {$index + 1}]]]
+        dict set upsized [$driver getName] 1
+    } else {
+        buffer_pins [$iterm getNet] [list $iterm] leaf
+    }
 }
+puts "eco: [dict size $upsized] drivers of slow clock pins upsized"
 
 # a macro pin over its slew limit whose driver also reaches far loads: those loads go behind a buffer
 # beside the driver, which then sees only the short route to the pin. repair_design, which estimates the
