@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Slew, capacitance and fanout of the scan enable network with scan_en free, at both corners."""
+"""Slew, capacitance and fanout of the scan enable network with scan_en free, at both corners; antenna
+diodes count as load but not as fanout."""
 
 import argparse
 import re
@@ -10,7 +11,7 @@ from check_tools import ROOT, CheckFailed, guarded, openroad, report, require, r
 
 NAME = "check-scan-enable"
 CORNERS = ("slow", "fast")
-SECTIONS = ("max slew", "max capacitance", "max fanout")
+SECTIONS = ("max slew", "max capacitance")
 
 
 def arguments():
@@ -68,13 +69,16 @@ def measure(args, odb, corner, spef):
             sinks[match.group(1)] = float(match.group(2))
     summary = re.search(r"^repeaters (\d+) levels (\d+)$", text, re.MULTILINE)
     limits = re.search(r"^limits (\S+)$", text, re.MULTILINE)
-    if not nets or not sinks or not summary or not limits:
+    fanout_limit = re.search(r"^fanout_limit ([0-9.]+)$", text, re.MULTILINE)
+    if not nets or not sinks or not summary or not limits or not fanout_limit:
         raise CheckFailed(f"no scan enable network in {log}")
     if len(repeaters) != int(summary.group(1)):
         raise CheckFailed(f"repeater count and list differ in {log}")
     # slew is reported at the loads, capacitance and fanout at the driver: the port or a repeater
     misses = [item for item in violations(Path(limits.group(1)))
               if item[1] in sinks or item[1].rsplit("/", 1)[0] in repeaters or item[1] == "scan_en"]
+    misses += [("max fanout", net, float(fanout_limit.group(1)), fanout) for net, fanout in nets.items()
+               if fanout > float(fanout_limit.group(1))]
     return {"nets": nets, "sinks": sinks, "repeaters": int(summary.group(1)), "levels": int(summary.group(2)),
             "misses": misses}
 

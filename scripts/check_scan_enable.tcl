@@ -13,7 +13,9 @@ while {[llength $level]} {
     set next {}
     foreach net $level {
         set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-        puts [format "net %s fanout %d level %d" [get_full_name $net] [llength $loads] $depth]
+        # antenna diodes are no fanout
+        set fanout [llength [lsearch -all -inline -not [lmap pin $loads { get_property [get_cells -of_objects $pin] ref_name }] $antenna_cell]]
+        puts [format "net %s fanout %d level %d" [get_full_name $net] $fanout $depth]
         foreach pin $loads {
             set cell [get_cells -of_objects $pin]
             if {![regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]]} {
@@ -37,9 +39,16 @@ while {[llength $level]} {
 }
 puts "repeaters $repeaters levels $depth"
 
-# the timer's own limits, from the library and the constraints
+# the library's fanout limit; the timer's slew and capacitance limits, from the library and the
+# constraints. The timer counts antenna diodes into fanout, so fanout is counted above.
+set stream [open [cell_liberty $corner]]
+if {![regexp {default_max_fanout\s*:\s*([0-9.]+)} [read $stream] -> fanout_limit]} {
+    error "no default_max_fanout in [cell_liberty $corner]"
+}
+close $stream
+puts "fanout_limit $fanout_limit"
 set report [file join $::env(CHECK_OUT) limits_$corner.txt]
 sta::redirect_file_begin $report
-report_check_types -max_slew -max_fanout -max_capacitance -violators
+report_check_types -max_slew -max_capacitance -violators
 sta::redirect_file_end
 puts "limits $report"
