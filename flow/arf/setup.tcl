@@ -101,7 +101,7 @@ set sram_lane_spacing 250.0
 set balance_percentile 0.5
 set balance_tolerance 0.07
 set balance_passes 5
-set clock_upsizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_upsizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # the fabric root stops 50 to 150 ps early, since routing delays the long fabric trunk by about 0.1 ns more
 set clock_tree_match 0.15
 set fabric_delay_limit 20

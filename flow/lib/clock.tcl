@@ -107,8 +107,10 @@ proc group_entry {register} {
 # clock groups whose mean insertion at the slow corner lies more than tolerance below the given
 # percentile of the tree's registers, taken once, get a pad in front of their entry pins a pass: one
 # pad for the early entries of each net, or one ahead of the net's driver when all its loads are
-# early. Groups as late beyond it get the first buffer above them that has a larger size upsized.
-proc balance_groups {clock percentile tolerance passes parasitics} {
+# early. Groups as late beyond it get one of the three buffers above them upsized, the one with the
+# slowest output, which finds a driver that a long wire loads. With pads 0, only the late groups are
+# treated.
+proc balance_groups {clock percentile tolerance passes parasitics {pads 1}} {
     global clock_upsizes
     set added 0
     set target ""
@@ -133,7 +135,7 @@ proc balance_groups {clock percentile tolerance passes parasitics} {
         dict for {entry values} $groups {
             set mean [mean $values]
             if {$mean < $target - $tolerance} {
-                dict lappend early_entries [[$entry getNet] getName] $entry
+                if {$pads} { dict lappend early_entries [[$entry getNet] getName] $entry }
             } elseif {$mean > $target + $tolerance} {
                 dict set drivers [net_driver [$entry getNet]] 1
             }
@@ -151,18 +153,29 @@ proc balance_groups {clock percentile tolerance passes parasitics} {
             }
             incr early
         }
+        set upsized {}
         foreach driver [dict keys $drivers] {
-            # the first buffer up the tree that has a larger size left
+            # of the three buffers above, the one with the slowest output that has a larger size left
+            set best ""
+            set best_slew 0.0
             for {set level 0} {$driver ne "" && $level < 3} {incr level} {
                 set index [lsearch $clock_upsizes [[$driver getMaster] getName]]
-                if {$index >= 0 && $index < [llength $clock_upsizes] - 1} {
-                    $driver swapMaster [[ord::get_db] findMaster [lindex $clock_upsizes [expr {$index + 1}]]]
-                    incr late
-                    break
+                if {$index >= 0 && $index < [llength $clock_upsizes] - 1 && [$driver findITerm X] ne "NULL"} {
+                    set slew [get_property [get_pins [$driver getName]/X] slew_max]
+                    if {$best eq "" || $slew > $best_slew} {
+                        set best $driver
+                        set best_slew $slew
+                    }
                 }
                 set input [$driver findITerm A]
                 if {$input eq "NULL" || [$input getNet] eq "NULL"} break
                 set driver [net_driver [$input getNet]]
+            }
+            if {$best ne "" && ![dict exists $upsized [$best getName]]} {
+                set index [lsearch $clock_upsizes [[$best getMaster] getName]]
+                $best swapMaster [[ord::get_db] findMaster [lindex $clock_upsizes [expr {$index + 1}]]]
+                dict set upsized [$best getName] 1
+                incr late
             }
         }
         incr added [expr {$early + $late}]

@@ -41,9 +41,12 @@ detailed_placement
 global_route -congestion_iterations 50 -congestion_report_file $reports/11_congestion.rpt -allow_congestion -verbose
 set first_overflow [overflow $reports/11_congestion.rpt]
 
-# the fabric root delayed again to the core mean with routed clock nets. The groups are not balanced
-# again here: pads placed from the global route's estimates made route-9's groups up to 0.3 ns late
-# once routed.
+# groups made late by clock wires that detour around the macros get stronger drivers, and the fabric
+# root is delayed again to the core mean. Early groups get no pads here: pads placed from the global
+# route's estimates made route-9's groups up to 0.3 ns late once routed.
+foreach clock {clk_core clk_fabric} {
+    balance_groups $clock $balance_percentile $balance_tolerance $balance_passes -global_routing 0
+}
 delay_fabric_root $clock_tree_match $fabric_delay_limit -global_routing
 reroute_moved
 
