@@ -116,7 +116,7 @@ foreach iterm [slow_clock_pins $clock_pin_slew] {
         set index [lsearch $clock_upsizes [[$driver getMaster] getName]]
     }
     if {$index >= 0 && $index < [llength $clock_upsizes] - 1} {
-        $driver swapMaster [[ord::get_db] findMaster [lindex $clock_upsizes [expr {$index + 1}]]]
+        resize_clock_buffer $driver [lindex $clock_upsizes [expr {$index + 1}]]
         dict set upsized [$driver getName] 1
     } else {
         buffer_pins [$iterm getNet] [list $iterm] leaf

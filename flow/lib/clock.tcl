@@ -173,7 +173,7 @@ proc balance_groups {clock percentile tolerance passes parasitics {pads 1}} {
             }
             if {$best ne "" && ![dict exists $upsized [$best getName]]} {
                 set index [lsearch $clock_upsizes [[$best getMaster] getName]]
-                $best swapMaster [[ord::get_db] findMaster [lindex $clock_upsizes [expr {$index + 1}]]]
+                resize_clock_buffer $best [lindex $clock_upsizes [expr {$index + 1}]]
                 dict set upsized [$best getName] 1
                 incr late
             }
@@ -183,6 +183,12 @@ proc balance_groups {clock percentile tolerance passes parasitics {pads 1}} {
         if {!$early && !$late} break
     }
     return $added
+}
+
+# through the resizer, which keeps its parasitics in step; a swap of masters in the database alone
+# stopped the next repair at global route with EST-0104
+proc resize_clock_buffer {inst master} {
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
 }
 
 proc net_driver {net} {
