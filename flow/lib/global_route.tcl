@@ -50,6 +50,9 @@ foreach clock {clk_core clk_fabric} {
 delay_fabric_root $clock_tree_match $fabric_delay_limit -global_routing
 reroute_moved
 
+# after the resizes above, the next repair stops with EST-0104 unless the estimate is made afresh
+estimate_parasitics -placement
+
 # repair with the routed parasitics, and again once the diodes load the long nets
 repair_and_reroute
 repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
