@@ -18,6 +18,10 @@ set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set sum [expr {2.0 * $core_margin * ($aspect + 1.0)}]
 set product [expr {4.0 * $aspect * (4.0 * $core_margin * $core_margin - $core_target)}]
 set die_height [snap_up [expr {($sum + sqrt($sum * $sum - $product)) / (2.0 * $aspect)}] 0.01]
+puts [format "floorplan: the utilization asks for a die height of %.2f um" $die_height]
+
+# the outline of release 1.0 stays, so that the abstract of a later release drops in for it
+set die_height $frozen_die_height
 set die_width [expr {$aspect * $die_height}]
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]

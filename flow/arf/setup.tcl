@@ -20,6 +20,7 @@ set async_ports {rst_core_n rst_fabric_n}
 # floorplan
 set utilization 0.54
 set aspect 1.5
+set frozen_die_height 1529.23
 set core_margin 20.16
 set macro_gap 5.04
 set macro_halo 10.0
