@@ -47,10 +47,12 @@ set first_overflow [overflow $reports/11_congestion.rpt]
 foreach clock {clk_core clk_fabric} {
     balance_groups $clock $balance_percentile $balance_tolerance $balance_passes -global_routing 0
 }
+
+# after the resizes above, the resizer's next insertion or repair stops with EST-0104 unless the
+# estimate is made afresh
+estimate_parasitics -placement
 delay_fabric_root $clock_tree_match $fabric_delay_limit -global_routing
 reroute_moved
-
-# after the resizes above, the next repair stops with EST-0104 unless the estimate is made afresh
 estimate_parasitics -placement
 
 # repair with the routed parasitics, and again once the diodes load the long nets
