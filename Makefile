@@ -135,7 +135,9 @@ route-extract: detail-route
 		--inputs $(OPEN) flow/lib/extract.tcl $(RESULTS)/12_route.odb \
 		--outputs $(RESULTS)/12_route_slow.spef $(RESULTS)/12_route_fast.spef -- $(OPENROAD) flow/lib/extract.tcl
 
-# two rounds of repair on the routed block, each from parasitics extracted after the one before
+# three rounds of repair on the routed block, each from parasitics extracted after the one before.
+# The rerouting of the second round can still cost setup (release-1.1's first start: +0.004 ns
+# before it, -0.219 ns after), so a third round follows.
 eco: route-extract
 	@ECO_START=12_route ECO_END=14_eco $(STAMP) $(STAMPS)/14_eco --log $(LOGS)/14_eco.log \
 		--inputs $(OPEN) flow/lib/eco.tcl flow/lib/clock.tcl flow/lib/reports.tcl flow/arf/eco.tcl $(RESULTS)/12_route.odb \
@@ -145,11 +147,19 @@ eco: route-extract
 	@EXTRACT_ODB=$(RESULTS)/14_eco.odb $(STAMP) $(STAMPS)/14_eco_extract --log $(LOGS)/14_eco_extract.log \
 		--inputs $(OPEN) flow/lib/extract.tcl $(RESULTS)/14_eco.odb \
 		--outputs $(RESULTS)/14_eco_slow.spef $(RESULTS)/14_eco_fast.spef -- $(OPENROAD) flow/lib/extract.tcl
-	@ECO_START=14_eco ECO_END=final $(STAMP) $(STAMPS)/15_eco --log $(LOGS)/15_eco.log \
+	@ECO_START=14_eco ECO_END=15_eco $(STAMP) $(STAMPS)/15_eco --log $(LOGS)/15_eco.log \
 		--inputs $(OPEN) flow/lib/eco.tcl flow/lib/clock.tcl flow/lib/reports.tcl flow/arf/eco.tcl $(RESULTS)/14_eco.odb \
 			$(RESULTS)/14_eco_slow.spef $(RESULTS)/14_eco_fast.spef \
-		--outputs $(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.v -- $(OPENROAD) flow/lib/eco.tcl
+		--outputs $(RESULTS)/15_eco.odb $(RESULTS)/15_eco.def $(RESULTS)/15_eco.v -- $(OPENROAD) flow/lib/eco.tcl
 	@grep "^eco:" $(LOGS)/15_eco.log
+	@EXTRACT_ODB=$(RESULTS)/15_eco.odb $(STAMP) $(STAMPS)/15_eco_extract --log $(LOGS)/15_eco_extract.log \
+		--inputs $(OPEN) flow/lib/extract.tcl $(RESULTS)/15_eco.odb \
+		--outputs $(RESULTS)/15_eco_slow.spef $(RESULTS)/15_eco_fast.spef -- $(OPENROAD) flow/lib/extract.tcl
+	@ECO_START=15_eco ECO_END=final $(STAMP) $(STAMPS)/16_eco --log $(LOGS)/16_eco.log \
+		--inputs $(OPEN) flow/lib/eco.tcl flow/lib/clock.tcl flow/lib/reports.tcl flow/arf/eco.tcl $(RESULTS)/15_eco.odb \
+			$(RESULTS)/15_eco_slow.spef $(RESULTS)/15_eco_fast.spef \
+		--outputs $(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.v -- $(OPENROAD) flow/lib/eco.tcl
+	@grep "^eco:" $(LOGS)/16_eco.log
 
 final-extract: eco
 	@EXTRACT_ODB=$(RESULTS)/final.odb $(STAMP) $(STAMPS)/16_final_extract --log $(LOGS)/16_final_extract.log \
