@@ -25,6 +25,7 @@ set groups {
     sram_read {{through {pins *?u_macro/A_DOUT*} to {flops u_ring?u_bank_??read_data* u_moment_loop?u_store_*?read_data*}}}
     ring_sample {{from {flops *} to {flops u_ring?sample_q*}}}
     sram_inputs {{to {cells *?u_macro}}}
+    ring_write {{to {flops u_ring?u_bank_??write_data_q*}}}
     clock_gates {{to {pins *?u_cell/GATE *?u_cell_copy*/GATE}}}
     control {{from {flops *} to {flops u_moment_loop?u_sequencer?* u_ring_writer?* u_blank_seq?* u_axil_regs?*}}}
     rd_in {{from {inputs rd_*}}}
