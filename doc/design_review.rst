@@ -5,8 +5,8 @@ The plan was reviewed before any design work by readers who had no part in it
 and had only the requirements and the plan. Each row gives the failing case
 that was shown, its severity, the fix now in the specification, and the test or
 run that covers it. A second reading of the plan, also against the
-requirements alone, added the rows marked S, and a reading of the routed
-design at RTL freeze added the rows marked R. Bench runs are named by their
+requirements alone, added the rows marked S, and readings of the routed
+design at RTL freeze and at release 1.0 added the rows marked R. Bench runs are named by their
 plusargs (``test=NAME``).
 
 .. list-table::
@@ -234,3 +234,53 @@ plusargs (``test=NAME``).
      - low
      - The figures come from one ``make signoff`` of a clean checkout.
      - run record release-1.0
+   * - R6
+     - The tester switches ``scan_en`` between shift and capture, but both
+       modes hold it constant, so no check saw its network. Release 1.0 with
+       ``scan_en`` free: one buffer at 0.33 pF against its limit of 0.30 pF,
+       after the antenna diodes, and a worst slew of 2.10 ns at the slow
+       corner (1,368 buffers in 19 levels).
+     - medium
+     - The ECO repairs slew and capacitance with 20% margin, which leaves
+       room for the diodes added after it. ``check-scan-enable`` in ``make
+       checks`` holds the network to the library's and the constraints'
+       slew, capacitance and fanout limits at both corners with ``scan_en``
+       free. It fails on release 1.0.
+     - ``make checks`` (check-scan-enable), ``make check-cases``, run record
+       release-1.1
+   * - R7
+     - The fit unit registered 48 bits that only ever hold a constant: the
+       top bits of each product sum (ones from the Booth sign correction) and
+       of its carry, four low carry bits of each column, and five low bits of
+       the total carry and its top sum bit. Synthesis removed those flops, so
+       the RTL comparison could not pair them and rested on random cycles for
+       7 of 24,162 points.
+     - low
+     - The constants are folded into the RTL, each shown constant by a SAT
+       proof, and the retimed entry is gone from the sign-off configuration.
+       The floorplan keeps release 1.0's outline, which the smaller netlist
+       would otherwise have moved.
+     - sign-off rtl check (run record release-1.1)
+   * - R8
+     - runs/signoff.csv held route-6's setup slack, not the release's.
+     - low
+     - Renewed from the release 1.1 run.
+     - run record release-1.1
+   * - R9
+     - Release 1.0's trees spent 25.0 of 54.9 mW. Each clock gate drove a
+       tree of its own from wherever the gate was placed, and a gated net
+       could span the die (``u_moment_loop.load_clk``: 104 registers over
+       1.46 mm). 2,696 buf_16 drew 19.5 mW.
+     - medium
+     - Trees of buf_4 and buf_2, with larger drivers only where balance
+       asks for them. Each gate is copied for each local group of its leaf
+       buffers, so every register sits two small cells below the trunk, and
+       balance pads are shared.
+     - ``make tree-power``, run records tree-1, route-11 and release-1.1
+   * - R10
+     - The gate copies add loads to every gate enable and to ``scan_en``,
+       and their names no longer match the path group of clock-gate enables.
+     - low
+     - ``repair_design`` runs after the copies, before the tree. The
+       clock-gate path group also names the copies.
+     - ``make worst-paths``, check-scan-enable

@@ -4,7 +4,7 @@ Cottonwood-ARF integration notes
 ``arf`` is delivered as a hard macro for the chip's top level. These notes give
 what the top needs to place, power, clock and time it and cannot read from the
 views. Every figure names the run in runs/ that produced it, and the views in
-build/handoff come from the same run (release-1.0).
+build/handoff come from the same run (release-1.1).
 
 
 Hand-off views
@@ -73,11 +73,11 @@ registers, as a mean over the registers of each tree, is given below.
      - slow corner
      - fast corner
    * - clk_core
-     - 2.38 ns
+     - 2.63 ns
      - 1.04 ns
    * - clk_fabric
-     - 2.48 ns
-     - 1.07 ns
+     - 2.54 ns
+     - 1.05 ns
 
 ``clk_core`` is shared with the stimulation controller, whose 128-bit pattern
 bus crosses the block with exactly three register stages on every bit.
@@ -132,7 +132,7 @@ Test
        ``clk_core``, 6 and 7 on ``clk_fabric``
 
 In the shift mode the resets must be held inactive. The chains hold
-7,190 flops (run release-1.0, check-scan).
+7,190 flops (run release-1.1, check-scan).
 
 
 Supplies
@@ -145,11 +145,11 @@ on Metal5 and TopMetal1 just inside the die. The abstract gives each strap as
 a pin. The top connects them from TopMetal2 by vias on the straps, along their
 whole length where it can.
 
-At the workload the block draws 54.9 mW at the typical corner, about
-46 mA from 1.2 V. The block keeps half of the 3% static drop limit,
-18 mV, for its own grid, and leaves the other half to the chip's grid and
-package. With the straps held at the supply, its grid drops 2.2 mV
-(0.18%) at that power (run release-1.0, sign-off ir).
+At the workload the block draws 41.4 mW at the typical corner, about
+35 mA from 1.2 V, of which 11.8 mW in its clock trees. The block keeps half of
+the 3% static drop limit, 18 mV, for its own grid, and leaves the other half to
+the chip's grid and package. With the straps held at the supply, its grid
+drops 1.8 mV (0.15%) at that power (run release-1.1, sign-off power and ir).
 
 
 Physical
@@ -246,8 +246,9 @@ The block assumes the following of the blocks around it.
 Floorplan sizes
 ---------------
 
-The outline is derived by the floorplan script from the synthesized netlist,
-so these figures follow the run named (release-1.0 in runs/).
+The outline was derived by the floorplan script from release 1.0's synthesized
+netlist and is kept since, so that the abstract of a later release drops in.
+The cell figures follow the run named (release-1.1 in runs/).
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +257,7 @@ so these figures follow the run named (release-1.0 in runs/).
      - value
      - derivation
    * - standard-cell area at the floorplan
-     - 724,876 um2
+     - 724,624 um2
      - mapped cells after scan flop mapping, ABC buffers removed
    * - macro area
      - 1,086,975 um2
@@ -278,10 +279,10 @@ so these figures follow the run named (release-1.0 in runs/).
      - the free height shared by the cell area that each band holds, band 1
        at its floor of two macro strips and eight free rows
    * - placed cell area
-     - 843,306 um2 (57.7%)
+     - 846,601 um2 (57.8%)
      - after repair and buffering
 
-The RTL synthesizes to 41,225 cells, 35,961 at the floorplan once ABC's
-buffers are removed, and the placed design holds 51,279. That corrects
+The RTL synthesizes to 41,318 cells, 35,959 at the floorplan once ABC's
+buffers are removed, and the placed design holds 51,498. That corrects
 the first estimate of about 31,000 cells. The standard-cell area of 0.72 mm2
-at the floorplan (0.84 mm2 placed) compares with the planned 0.63 mm2.
+at the floorplan (0.85 mm2 placed) compares with the planned 0.63 mm2.

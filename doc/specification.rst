@@ -384,9 +384,11 @@ at the typical corner.
      - registers of one leaf group
      - 50 fF (about 105 ps of slew)
 
-Groups whose mean insertion delay lies below the tree's median are padded, and
-the drivers of late groups are upsized. The fabric tree's root is then delayed
-until its mean matches the core tree's. The eight SRAM clock pins are driven by
+At the tree stage, groups whose mean insertion delay lies below the tree's
+median are padded, and the drivers of late groups are upsized. After global
+routing, the drivers of groups that have become late are upsized again, mostly
+where a clock net detours around the macros. The fabric tree's root is then
+delayed until its mean matches the core tree's. The eight SRAM clock pins are driven by
 their own chains of buffers from the ``clk_core`` pin and lead their capture
 flops by 0.7 to 1.5 ns at the slow corner. That moves margin from the SRAMs'
 input paths, which have about 5 ns to spare, to their read paths.
@@ -600,9 +602,10 @@ a reason from a report, a review finding or a failing test, and the commit
 that makes the change gives that reason. The frozen RTL gave a die of
 2,295.51 x 1,530.34 um (3,512,915 um2) at 54% starting utilization and an
 aspect of 3:2, and that outline is the limit on the die area. The review
-findings R1 and R3 (design review) removed registers after the freeze, so the
-release is slightly smaller. Its sizes are below (synthesis and floorplan of
-run release-1.0).
+findings R1, R3 and R7 (design review) removed registers after the freeze, so
+the release is slightly smaller. From release 1.0 on, the floorplan keeps
+release 1.0's outline, so that a later release's abstract drops in for it. The
+sizes are below (synthesis and floorplan of run release-1.1).
 
 .. list-table::
    :header-rows: 1
@@ -610,9 +613,9 @@ run release-1.0).
    * - quantity
      - value
    * - standard cells after synthesis
-     - 662,149 um2 in 41,225 cells
+     - 662,944 um2 in 41,318 cells
    * - standard cells at the floorplan
-     - 724,876 um2 in 35,961 cells, scan flops mapped and ABC buffers removed
+     - 724,624 um2 in 35,959 cells, scan flops mapped and ABC buffers removed
    * - macros
      - 1,086,975 um2, six 512x64 and two 256x64 SRAMs
    * - core

@@ -118,3 +118,63 @@ clock tree they use ideal clocks and placement-estimated wires.
      - 0
      - 995,694
      - 55,998
+   * - tree-1
+     - 51aad42 and trials before it
+     - tree stage on release 1.0's placement
+     - +0.131
+     - 0.000
+     - +0.043
+     - not routed
+     - not run
+     - not kept
+     - not kept
+   * - route-8
+     - c597bb7
+     - detailed routing, stopped in the first ECO round
+     - -0.123 at global route
+     - -0.202 at global route
+     - +0.033 at global route
+     - 0
+     - not run
+     - not kept
+     - not kept
+   * - route-9
+     - 51aad42
+     - GDS, whole sign-off run (record failed)
+     - +0.124
+     - 0.000
+     - +0.054
+     - 0
+     - 0
+     - 899,837
+     - 55,726
+   * - route-10
+     - 5d52ff1
+     - global route, stopped
+     - +0.035 at global route
+     - 0.000 at global route
+     - +0.008 at global route
+     - 0
+     - not run
+     - not kept
+     - not kept
+   * - route-11
+     - 25be2d4, 0d7a1c6
+     - global route, stopped with EST-0104
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not kept
+     - not kept
+   * - release-1.1
+     - 8f3ab51 to 57d29f1
+     - GDS, hand-off views, whole and release sign-off runs
+     - +0.179
+     - 0.000
+     - +0.052
+     - 0
+     - 0
+     - 899,774
+     - 55,574

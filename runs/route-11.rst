@@ -1,5 +1,5 @@
-route-8 and route-9: the small-buffer trees routed
-===================================================
+route-8 to route-11: the small-buffer trees routed
+==================================================
 
 Both ran ``make signoff`` from a clean checkout into an empty build folder at
 eight threads. route-8 (commit c597bb7) carried trial 9 of tree-1 and route-9
@@ -58,3 +58,15 @@ the global route stage no longer pads (commit ba77956), and the ECO upsizes the
 driver of a slow clock pin instead of adding a level below it (commit 9bdc720).
 The check of the scan enable network passes on route-9 (0.972 ns of slew at
 the slow corner, largest fanout 8 without the antenna diodes).
+
+route-10 (commit 5d52ff1) had no balance at global route at all. Its core tree
+read 1.005 ns there, with the global route's parasitics, as the detouring nets
+of route-8 came back, so it was stopped. The global route stage now upsizes,
+of the three buffers above each late group, the one with the slowest output,
+up to buf_16, and places no pads (commit 25be2d4). On route-10's tree that
+stage gave 0.639 ns. route-11 (commits 25be2d4 and 0d7a1c6) stopped twice in
+that stage with EST-0104 after the resizes. A placement estimate after the
+reroute clears the resizer's state (commit e8b3484). route-11 also showed that
+the RTL change of finding R7 had moved the die by 0.15 um, since the floorplan
+derived it from the synthesized area, so the floorplan now keeps release 1.0's
+outline (commit 8f3ab51).

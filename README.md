@@ -12,65 +12,91 @@ pattern bus through three register stages.
 
 <img src="runs/arf-small.png" width="420" alt="routed arf">
 
-Release 1.0 is signed off: `signoff run signoff/arf.toml` gives SIGNOFF PASS
-with 29 checks passed on the release database, `signoff run --release` gives
-SIGNOFF PASS with 30, the lock included, and every check of the project's own
-passes. The
-figures below come from the release run release-1.0 (runs/release-1.0.rst).
-`make signoff` built it from a clean checkout of commit 22fdf36 into an empty
-build folder up to the route extraction, and then at commit 0982323, whose ECO
-repairs a slew miss, from the ECO on. The release commit differs
-from 0982323 only in documents and runs/.
+Release 1.1 cuts the block's workload power from 54.9 to 41.4 mW, 11.8 mW of it
+in the clock trees, on release 1.0's outline, pins and macro places.
+`signoff run signoff/arf.toml` gives SIGNOFF PASS with 30 checks passed on the release database,
+`signoff run --release` gives SIGNOFF PASS with 31 checks passed with the lock compared, and
+every check of the project's own passes. Of the release's own targets, the
+core tree's skew (0.30 ns) is missed, at 0.730 ns. The figures below come from
+the release run release-1.1 (runs/release-1.1.rst), whose database `make
+signoff` built at commit 57d29f1, from a clean checkout of 8f3ab51 into an
+empty build folder and on through the fixes that followed in the same folder.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 250 ps | 8.138 ns | setup slack +0.120 ns, extracted | release-1.0, slack |
-| fabric clock | 16.276 ns | met, extracted | release-1.0, slack |
-| hold, slow and fast corners, 50 ps | no violation | +0.057 ns slow, +0.036 ns fast | release-1.0, slack |
-| scan shift at 25 MHz | timed | setup +2.98 ns | release-1.0, slack |
-| moment update in one cycle | slack reported on its own | +2.784 ns, slow corner | release-1.0, check-loop |
-| throughput inside a burst | at least 1.0 sample a cycle | 1.0 | release-1.0, bench (test=workload) |
-| cleaned stream bit-exact with the model | every beat, across blanking edges | 12 of 12 runs on RTL, synthesized and final netlists | release-1.0, bench and gatesim |
-| final netlist against the RTL | equal | 7 of 7 items, 7 of 24,162 points on random cycles | release-1.0, rtl |
-| stimulus bus, port to port | 3 cycles, equal for every bit | 3 cycles on all 129 bits, pins at equal x | release-1.0, check-stim |
-| clock trees | within 150 ps of each other | 100 ps at slow, 30 ps at fast | release-1.0, check-clock-trees |
-| clock slew at the typical corner | 150 ps | 102 ps | release-1.0, clocks |
-| outline | 3:2, 54% utilization | 2,293.85 x 1,529.23 um, 54.13% at the floorplan, 62.2% routed | release-1.0, check-util; release-1.0, placement |
-| die area | at most 3,513,000 um2 | 3,507,817 um2 | release-1.0, goals |
-| static IR drop | 3% per rail | 0.18% (2.2 mV) at 54.9 mW of workload power | release-1.0, ir and power |
-| layers | signals Metal1 to Metal5, nothing on TopMetal2 | 3.51 m of signal wire on Metal2 to Metal5 | release-1.0, routing |
-| DRC, LVS | clean | clean | release-1.0, drc and lvs |
-| full scan | every flop | 7,190 flops on 8 chains, shift simulated | release-1.0, check-scan |
-| coverage | 90% of lines and branches | 99.7% of lines, 98% of branches | release-1.0, coverage |
-| hand-off views | standing alone, consistent | GDS, LEF, netlist, both Liberty views, SPEF and SDC per mode and corner agree; SDC port slacks within 0.5 ps of the project's constraints | release-1.0, check-handoff |
+| core clock, slow corner, 5% OCV, 250 ps | 8.138 ns | setup slack +0.179 ns, extracted | release-1.1, slack |
+| fabric clock | 16.276 ns | met, extracted | release-1.1, slack |
+| hold, slow and fast corners, 50 ps | no violation | +0.178 ns slow, +0.052 ns fast | release-1.1, slack |
+| scan shift at 25 MHz | timed | setup +2.95 ns | release-1.1, slack |
+| moment update in one cycle | slack reported on its own | +3.217 ns, slow corner | release-1.1, check-loop |
+| throughput inside a burst | at least 1.0 sample a cycle | 1.0 | release-1.1, bench (test=workload) |
+| cleaned stream bit-exact with the model | every beat, across blanking edges | 12 of 12 runs on RTL, synthesized and final netlists | release-1.1, bench and gatesim |
+| final netlist against the RTL | equal | proved for all 7,208 registers and 236 outputs | release-1.1, rtl |
+| stimulus bus, port to port | 3 cycles, equal for every bit | 3 cycles on all 129 bits, pins at equal x | release-1.1, check-stim |
+| clock trees | within 150 ps of each other | 86 ps at slow, 13 ps at fast | release-1.1, check-clock-trees |
+| clock slew at the typical corner | 150 ps | 131 ps | release-1.1, clocks |
+| outline | 3:2, 54% utilization, release 1.0's | 2,293.85 x 1,529.23 um, 54.12% at the floorplan, 59.4% routed; pins, pin order and outline unchanged | release-1.1, check-util, placement and frozen |
+| die area | at most 3,513,000 um2 | 3,507,817 um2 | release-1.1, goals |
+| static IR drop | 3% per rail | 0.15% (1.8 mV) at 41.4 mW of workload power | release-1.1, ir and power |
+| layers | signals Metal1 to Metal5, nothing on TopMetal2 | 3.44 m of signal wire on Metal2 to Metal5 | release-1.1, routing |
+| DRC, LVS | clean | clean | release-1.1, drc and lvs |
+| full scan | every flop | 7,190 flops on 8 chains, shift simulated | release-1.1, check-scan |
+| coverage | 90% of lines and branches | 99.7% of lines, 98.4% of branches | release-1.1, coverage |
+| hand-off views | standing alone, consistent | GDS, LEF, netlist, both Liberty views, SPEF and SDC per mode and corner agree; 45 of 45 spoiled copies fail their check | release-1.1, check-handoff |
+
+Release 1.1 against release 1.0, same outline, pins and macro places:
+
+| figure | release 1.0 | release 1.1 | release 1.1 target |
+|---|---|---|---|
+| workload power | 54.86 mW | 41.44 mW | at most 44.0 mW |
+| clock power | 24.97 mW | 11.77 mW | at most 14.0 mW |
+| core tree register skew, slow corner | 0.487 ns | 0.730 ns | at most 0.30 ns (missed) |
+| cell area | 995,694 um2 | 899,774 um2 | at most 995,694 um2 |
+| setup slack, slow corner | +0.120 ns | +0.179 ns | at least +0.120 ns |
+| hold slack, fast corner | +0.036 ns | +0.052 ns | met |
+| clock buffers (buf_16, buf_8, buf_4, buf_2) | 2,695, 451, 0, 0 | 29, 116, 141, 2,043 | |
+| hold delay cells | 918 | 537 | |
+| placed cells | 55,998 | 55,574 | |
 
 ## Status
 
-Release 1.0, with figures from the release run release-1.0
-(database of commit 0982323).
+Release 1.1, with figures from the release run release-1.1 (database of
+commit 57d29f1). Release 1.0 stays available at commit 46455ef.
 
 Closed: the specification, interface and design review; the full-size RTL,
 frozen at commit 459b16b and changed since only for the review findings R1 to
-R3; the bit-exact model and the twelve-run testbench; coverage and mutants;
-unit benches for the tick wrap, the two-multiplier setting, the register
-file's defaults after a fabric reset, the moment-store reads per burst and the
-block from a random power-up state; four proofs in formal/; the four-state
-reset check; the constraints for both modes; the flow to GDS with clock trees,
-routing and two ECO rounds; the project's own checks (scan shift, stimulus
-bus, loop slack, tree balance, utilization, hand-off views); hand-off views
-that stand alone; `make signoff` from synthesis to the hand-off views with
-every check.
+R3 and R7; the bit-exact model and the twelve-run testbench, locked for this
+release with its vectors; coverage and mutants; unit benches for the tick
+wrap, the two-multiplier setting, the register file's defaults after a fabric
+reset, the moment-store reads per burst and the block from a random power-up
+state; four proofs in formal/; the four-state reset check; the constraints for
+both modes; the flow to GDS with clock trees of small buffers and local clock
+gate copies, routing and two ECO rounds; the project's own checks (scan shift,
+scan enable network, stimulus bus, loop slack, tree balance, utilization,
+hand-off views); hand-off views that stand alone; `make signoff` from
+synthesis to the hand-off views with every check.
 
 RTL freeze: from commit 459b16b on, a change to rtl/ needs a reason from a
 report, a review finding or a failing test, given in its commit. The changes
 since are the review findings R1 (the ahead count A removed), R2 (assertions
-qualified on reset, simulation only) and R3 (the blanking cycle count's reset,
+qualified on reset, simulation only), R3 (the blanking cycle count's reset,
 the next-frame term of a staged burst's readiness and the ring writer's
-two-frames-ahead arm removed, each by a proof). The sizes of the release are
-in the specification, section RTL freeze.
+two-frames-ahead arm removed, each by a proof) and R7 (the fit unit's constant
+register bits folded into the RTL). The sizes of the release are in the
+specification, section RTL freeze.
 
 Open, each with its reason:
 
+- The core tree's register skew is 0.730 ns at the slow corner against the
+  target of 0.30 ns (release-1.1; best 0.646 ns in route-9), and above release
+  1.0's 0.487 ns, although setup slack rose to +0.179 ns. The tree is balanced
+  on placement estimates. Once routed, pads that the tree stage stacks in front
+  of ungated leaf buffers and clock nets that detour around the macros into
+  the SRAM strips make some groups late. Tried: balancing at the tree stage
+  (tree-1, 0.268 ns at that stage), balancing again at global route with pads
+  (route-9, 0.646 ns at sign-off) and with upsizing alone (release-1.1), and a
+  balance on extracted parasitics in the ECO (route-11 record, 0.600 ns before
+  and 0.596 ns after one round).
 - Density DRC is not run, because a block needs none and fill density belongs
   to the chip.
 - The SRAMs are black boxes in DRC and LVS, because the kit gives no layout
@@ -82,7 +108,7 @@ Open, each with its reason:
 ## Known weaknesses
 
 - Mutants: the sign-off benches catch 28 of 30 drawn mutants over all
-  modules and 18 of 20 in control logic (release-1.0). The survivors:
+  modules and 18 of 20 in control logic (release-1.1). The survivors:
   - The ring's bank-5 hit with an emit read on bank 4 is proved never to
     change an enabled read stream's sample (proof pacing_ring_read). That the
     moment loop ignores samples of streams that were not enabled rests on
@@ -93,16 +119,20 @@ Open, each with its reason:
   - The sequencer's prefetch flag only saves moment-store reads, so no port of
     the block shows it. The unit bench prefetch_reads catches it; sign-off's
     mutant runs use only the block's bench, which cannot look inside.
-  - The ring writer's tick-start pulse without its reset (drawn after the RTL
-    changes) is flushed by any reset of the specified length with the clock
-    running. This was found by reading and is not proved.
+  - The ring writer's tick-start pulse without its reset is flushed by any
+    reset of the specified length with the clock running. This was found by
+    reading and is not proved.
 - The unit bench prefetch_reads never meets a prefetch held off by a
   write-back.
-- The fabric tree lands 100 ps from the core tree at the slow corner,
-  within the 150 ps limit but far from route-4's 5 ps, and the flow's
-  estimates before routing do not predict the difference.
-- The rtl check rests on 20,000 random cycles for 7 of 24,162 compare points of
-  the fit unit, where synthesis replaced constant product bits (release-1.0).
+- The clock groups are balanced at the tree stage on placement estimates, and
+  the drivers of late groups are upsized again at global route. No balance
+  runs on extracted parasitics, because one tried in the ECO (route-11 record)
+  did not hold once the touched nets were routed again.
+- The scan enable network passes its slew, capacitance and fanout limits
+  (release-1.1, check-scan-enable) but runs through 43 levels of 1,464
+  buffers, built by repair rather than as a planned tree, so `scan_en`
+  reaches its last flops late. Shift at 25 MHz leaves room for it. No
+  insertion delay of `scan_en` is specified or checked.
 
 ## Use
 
@@ -110,13 +140,18 @@ Open, each with its reason:
 |---|---|
 | `make ci` | model tests, vector check, unit benches, X check, proofs, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, and `signoff run --early` |
 | `make flow` | synthesis to GDS in build/flow/arf, with timing at both corners and the worst path of each path group |
-| `make checks` | the project's own checks on the final database |
+| `make checks` | the project's own checks on the final database, the scan enable network with `scan_en` free among them |
+| `make tree-power` | the tree stage's power at the typical corner with the workload activity of a sign-off run, to judge a tree before routing |
+| `make frozen-def` | pins, rows, outline and macros of a final database, the start of the next release's frozen check |
 | `make handoff` | in build/handoff: GDS, LEF, netlist, both SPEF corners, Liberty views of both corners with their supply pins, an SDC per mode and corner with every value resolved, and the moment loop's slack report |
 | `make check-handoff` | the hand-off views against each other and, through their SDCs, against the project's constraints on the final database |
 | `make signoff` | the flow from a clean checkout, the hand-off views, `signoff run` whole and the project's own checks; every part runs and the target fails at the end if one failed |
 | `make proofs` | the proofs in formal/, each of which must pass while its reachable copy fails |
 | `make check-cases`, `make check-handoff-cases` | the own checks on deliberately bad inputs, each of which must fail for its reason |
 | `python3 model/gen_vectors.py` | regenerates the bench vectors in tests/cases |
+
+Release 1.0 is rebuilt by `git checkout 46455ef` and `make signoff` (its
+database came from commit 0982323, which differs only in documents and runs/).
 
 build/ is meant to be a link to a folder outside the checkout (for example
 under /var/cache). The flow reads the platform and kit files in place under
