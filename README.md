@@ -71,7 +71,7 @@ wrap, the two-multiplier setting, the register file's defaults after a fabric
 reset, the moment-store reads per burst and the block from a random power-up
 state; four proofs in formal/; the four-state reset check; the constraints for
 both modes; the flow to GDS with clock trees of small buffers and local clock
-gate copies, routing and two ECO rounds; the project's own checks (scan shift,
+gate copies, routing and three ECO rounds; the project's own checks (scan shift,
 scan enable network, stimulus bus, loop slack, tree balance, utilization,
 hand-off views); hand-off views that stand alone; `make signoff` from
 synthesis to the hand-off views with every check.
