@@ -34,7 +34,7 @@ OPEN := $(SETUP) flow/lib/open.tcl $(MODE_SDC) $(KIT_FILES) $(MACRO_LEFS) $(SRAM
 STAMP := $(PYTHON) scripts/stamp.py
 OPENROAD := openroad -no_init -exit
 
-.PHONY: flow place views synth scan floorplan pins pdn global-place resize detail-place picture ir-estimate check-placed \
+.PHONY: flow place views synth scan floorplan pins pdn global-place spares resize detail-place picture ir-estimate check-placed \
 	cts global-route congestion-map detail-route route-extract eco final-extract timing worst-paths gds final-picture summary handoff signoff \
 	ci-flow flow-checks check-floorplan early-signoff clean-flow
 
@@ -79,9 +79,16 @@ global-place: pdn
 		--outputs $(RESULTS)/6_global_place.odb $(RESULTS)/6_global_place.def $(RESULTS)/scan_chains.json \
 		-- $(OPENROAD) flow/lib/global_place.tcl
 
-resize: global-place
+# spare cells, fixed after the scan stitch and before legalization
+spares: global-place
+	@$(STAMP) $(STAMPS)/6_spares --log $(LOGS)/6_spares.log \
+		--inputs $(OPEN) flow/lib/spares.tcl flow/lib/clock.tcl $(RESULTS)/6_global_place.odb \
+		--outputs $(RESULTS)/6_spares.odb $(RESULTS)/spares.json -- $(OPENROAD) flow/lib/spares.tcl
+	@grep "^spares:" $(LOGS)/6_spares.log | tail -3
+
+resize: spares
 	@$(STAMP) $(STAMPS)/7_resize --log $(LOGS)/7_resize.log \
-		--inputs $(OPEN) flow/lib/resize.tcl $(RESULTS)/6_global_place.odb \
+		--inputs $(OPEN) flow/lib/resize.tcl $(RESULTS)/6_spares.odb \
 		--outputs $(RESULTS)/7_resize.odb -- $(OPENROAD) flow/lib/resize.tcl
 
 detail-place: resize
@@ -93,7 +100,7 @@ detail-place: resize
 
 cts: detail-place
 	@$(STAMP) $(STAMPS)/10_cts --log $(LOGS)/10_cts.log \
-		--inputs $(OPEN) flow/lib/cts.tcl flow/lib/clock.tcl flow/lib/reports.tcl flow/arf/clock.tcl $(RESULTS)/8_place.odb \
+		--inputs $(OPEN) flow/lib/cts.tcl flow/lib/clock.tcl flow/lib/scan_enable.tcl flow/lib/reports.tcl flow/arf/clock.tcl $(RESULTS)/8_place.odb \
 		--outputs $(RESULTS)/10_cts.odb $(REPORTS)/10_cts.txt -- $(OPENROAD) flow/lib/cts.tcl
 	@grep -E "^(wns|tns|hold|moment|sram)|^clock trees" $(REPORTS)/10_cts.txt
 
@@ -199,10 +206,10 @@ gds: eco
 			--gds $(KIT_GDS) --allow-empty '$(SRAM_PLACEHOLDERS)'
 
 final-picture: gds
-	@$(STAMP) $(STAMPS)/18_gds_png --inputs scripts/layout_png.py $(RESULTS)/final.gds \
+	@$(STAMP) $(STAMPS)/18_gds_png --inputs scripts/layout_png.py $(RESULTS)/final.gds $(RESULTS)/spares.json \
 		--outputs $(REPORTS)/arf_final.png \
 		-- $(PYTHON_EXE) scripts/layout_png.py $(RESULTS)/final.gds $(REPORTS)/arf_final.png \
-			--layer-properties $(PLATFORM)/sg13g2.lyp
+			--layer-properties $(PLATFORM)/sg13g2.lyp --spares $(RESULTS)/spares.json
 
 # pins, rows, outline and macros of a released database, the start of the next release's frozen
 # check. signoff/arf_release_1_0_pins.def was made from release 1.0 (make signoff at commit 0982323)
@@ -279,7 +286,7 @@ ir-estimate: detail-place
 	@grep -E "^(Net|Worstcase IR drop|Percentage drop)" $(LOGS)/9_ir.log
 
 # synthesis through global placement, held to the flow's checks and to the early sign-off
-ci-flow: flow-checks check-floorplan early-signoff
+ci-flow: flow-checks check-floorplan early-signoff spares
 
 flow-checks: global-place
 	@for sdc in $(MODE_SDC); do \

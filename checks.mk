@@ -3,10 +3,11 @@ CHECK_ODB ?= $(CHECK_RESULTS)/final.odb
 CHECK_PLACED_ODB ?= $(CHECK_RESULTS)/8_place.odb
 CHECK_FLOORPLAN_ODB ?= $(CHECK_RESULTS)/3_floorplan.odb
 CHECK_CHAINS ?= $(CHECK_RESULTS)/scan_chains.json
+CHECK_SPARES ?= $(CHECK_RESULTS)/spares.json
 CHECK_THREADS ?= 4
 CHECK_PYTHON ?= python3
 CHECKS_DIR := build/checks
-CHECK_TARGETS := check-scan check-scan-enable check-stim check-loop check-clock-trees check-util
+CHECK_TARGETS := check-scan check-scan-enable check-stim check-loop check-clock-trees check-util check-spares
 
 .PHONY: checks $(CHECK_TARGETS) check-cases
 
@@ -23,9 +24,13 @@ check-scan:
 	$(CHECK_PYTHON) scripts/check_scan.py --odb $(CHECK_ODB) --chains $(CHECK_CHAINS) \
 		--threads $(CHECK_THREADS) --out $(CHECKS_DIR)/scan
 
+# stages held to the test port trees planned at clock tree synthesis
+SCAN_ENABLE_STAGES := 10_cts 11_global_route 12_route 14_eco 15_eco final
+
 check-scan-enable:
 	$(CHECK_PYTHON) scripts/check_scan_enable.py --odb $(CHECK_ODB) \
 		--spef slow=$(CHECK_RESULTS)/final_slow.spef --spef fast=$(CHECK_RESULTS)/final_fast.spef \
+		$(foreach stage,$(SCAN_ENABLE_STAGES),--stage $(stage)=$(CHECK_RESULTS)/$(stage).odb) \
 		--threads $(CHECK_THREADS) --out $(CHECKS_DIR)/scan_enable
 
 check-stim:
@@ -44,10 +49,14 @@ check-clock-trees:
 check-util:
 	$(CHECK_PYTHON) scripts/check_util.py --odb $(CHECK_FLOORPLAN_ODB) --out $(CHECKS_DIR)/util
 
+check-spares:
+	$(CHECK_PYTHON) scripts/check_spares.py --odb $(CHECK_ODB) --record $(CHECK_SPARES) \
+		--threads $(CHECK_THREADS) --out $(CHECKS_DIR)/spares
+
 # the checks on deliberately bad inputs, each of which must fail
 check-cases:
 	$(CHECK_PYTHON) scripts/check_cases.py --odb $(CHECK_ODB) --placed $(CHECK_PLACED_ODB) \
-		--floorplan $(CHECK_FLOORPLAN_ODB) --chains $(CHECK_CHAINS) --threads $(CHECK_THREADS) \
+		--floorplan $(CHECK_FLOORPLAN_ODB) --chains $(CHECK_CHAINS) --spares $(CHECK_SPARES) --threads $(CHECK_THREADS) \
 		--out $(CHECKS_DIR)/cases
 
 CHECK_HANDOFF ?= build/handoff

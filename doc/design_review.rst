@@ -6,7 +6,10 @@ and had only the requirements and the plan. Each row gives the failing case
 that was shown, its severity, the fix now in the specification, and the test or
 run that covers it. A second reading of the plan, also against the
 requirements alone, added the rows marked S, and readings of the routed
-design at RTL freeze and at release 1.0 added the rows marked R. Bench runs are named by their
+design at RTL freeze and at releases 1.0 and 1.1 added the rows marked R. The
+plan of release 1.2 (spare cells, a planned scan enable tree and a rehearsed
+metal-only ECO) was read against the flow and the sign-off before it was
+built, which added the rows marked P. Bench runs are named by their
 plusargs (``test=NAME``).
 
 .. list-table::
@@ -284,3 +287,76 @@ plusargs (``test=NAME``).
      - ``repair_design`` runs after the copies, before the tree. The
        clock-gate path group also names the copies.
      - ``make worst-paths``, check-scan-enable
+   * - R11
+     - Release 1.1's ``scan_en`` reached 9,469 pins through 1,464 buffers in
+       43 levels, built by repair and rebuffered at every later stage, and the
+       integration notes called it static. A tester switches it between shift
+       and capture, and the chip's test controller could not know how long the
+       block needs after the change.
+     - medium
+     - A planned tree at its own step of the clock stage, after the gate
+       copies and before the clock tree: nets of at most seven loads grouped
+       by location, at most 0.2 pF of estimated load, at most 12 levels. Its
+       latest arrival at the slow corner, with margin, is the settle time in
+       the integration notes.
+     - check-scan-enable (levels, latest arrival at both corners, additions
+       by each later stage), ``make check-cases``
+   * - R12
+     - Release 1.1's database was built by one start at 8f3ab51 and continued
+       at four later commits in the same folder, reusing stages by their
+       stamps. A stale stamp, or a stage that reads an unstamped input, would
+       carry an older result into the release.
+     - low
+     - A release database comes from one ``make signoff`` at the release
+       commit into an empty build folder. A fix after that start means a new
+       start, and the run record says so.
+     - the release run record
+   * - P1
+     - Spares fixed before global placement reach the tie-fanout repair,
+       which gives each load a tie of its own, and the scan stitch, which
+       stops on a spare flop whose clock traces to no port.
+     - high
+     - Spares are inserted after the stitch and fixed before legalization.
+     - CI through global placement and the spare stage, check-spares
+   * - P2
+     - The clock stage copies every clock gate and joins each copy's test
+       enable to ``scan_en``. A tree built before that overflows its leaves and
+       is rebuffered.
+     - high
+     - The tree is built after the copies and before the clock tree.
+     - check-scan-enable, with the count that later stages add
+   * - P3
+     - The closing ECO repairs slew and capacitance with 20% margins, and
+       antenna diodes come later, so a tree built to the limits is rebuffered.
+     - medium
+     - The tree is sized to two thirds of the capacitance limit with wire
+       estimates, and each net leaves room for one diode under the fanout
+       limit. Each later stage's additions are reported.
+     - check-scan-enable
+   * - P4
+     - A flop taken by a metal-only ECO needs a clock, a reset and a scan
+       enable. With every leaf filled to the fanout limit, one more load needs
+       a new buffer, which a metal-only change forbids, and an inverter-only
+       rehearsal never shows it.
+     - high
+     - Each cluster's clock gate sits on a clock leaf with its enable tied
+       low and clocks the spare flops, whose scan enable and reset pins are
+       loads of their networks. check-spares checks the room, and the
+       rehearsal clones a register with a spare flop.
+     - check-spares, ECO rehearsal under sign-off
+   * - P5
+     - A rerouted ECO net can break the antenna rule, and the flow's only
+       remedy adds diodes and removes fill, which a metal-only change forbids.
+     - medium
+     - Two spare diodes in every cluster. The ECO stage fixes antennas by
+       layer changes or spare diodes and fails rather than add a cell or
+       remove fill.
+     - ECO rehearsal under sign-off (antennas, frozen)
+   * - P6
+     - Spares in the floorplan database would raise check-util's 54%, and an
+       inverter pair on a net of the moment loop's control group (worst slack
+       +0.297 ns) can fail setup.
+     - low
+     - Spares come after the floorplan, and the rehearsal's nets are chosen
+       by slack.
+     - check-util, rehearsal sign-off

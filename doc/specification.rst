@@ -594,6 +594,92 @@ horizontal straps over each macro that join its Metal4 VDD, VDDARRAY and VSS
 stripes. Signals use Metal1 to Metal5, and nothing is drawn on TopMetal2. The
 static drop limit is 3% of the supply on each rail.
 
+Spare cells
+-----------
+
+Clusters of spare cells stand over the standard-cell area, so that a change
+found after tape-out can be made by rewiring them in metal, with every cell,
+place and lower layer of the base unchanged. Every standard-cell site lies
+within 200 um (Manhattan) of a cluster. The clusters sit on a staggered grid:
+rows of clusters 180 um apart, clusters 360 um apart within a row, and every
+other row shifted by 180 um, so that the diamonds of radius 180 um around them
+tile the core. The 20 um left over covers the cluster's own extent. A cluster
+that would fall into a macro halo or into the stimulus bus's column between its
+pins is moved to the nearest free place, and a cluster is added wherever a site
+would otherwise lie more than 190 um from one. The register file, the blanking
+sequencer, the fit unit and the output formatter, where a change is most
+likely, each get a cluster at the mean place of their cells where none lies
+within 100 um.
+
+The mix follows the design's own netlist. Its most used functions are nand2
+(5,630 cells in release 1.1), a21oi (3,389), o21ai (3,164), inverters (3,207),
+xnor2 and xor2 (3,554) and nor2 (2,755), with nand3, a22oi and buffers after
+them. Every other function of the design can be built from two or three of
+these, and the flops and clock gate are the design's own types, so a cluster
+can take a small change of the next state or of an output on its own.
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - sg13g2_sdfrbpq_1
+     - 2
+     - a register, the design's scan flop
+   * - sg13g2_slgcp_1
+     - 1
+     - the flops' clock gate, the design's type
+   * - sg13g2_nand2_1, sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 3, 2, 2
+     - the most used functions
+   * - sg13g2_nor2_1, sg13g2_xnor2_1, sg13g2_mux2_1
+     - 2, 2, 1
+     - logic, parity and selects
+   * - sg13g2_nand3_1, sg13g2_a22oi_1
+     - 1, 1
+     - wider gates
+   * - sg13g2_inv_1, sg13g2_buf_2
+     - 2, 2
+     - inversion and repeaters
+   * - sg13g2_antennanp
+     - 2
+     - antenna diodes for rerouted nets
+   * - sg13g2_tielo
+     - 6
+     - the tie of every spare input, at most eight inputs on each
+   * - sg13g2_tiehi
+     - 1
+     - a high level for an ECO, output open
+
+A cluster holds 30 cells, 388 um2 of cell area, in three rows of at most 36 um.
+Every spare input is tied low through a tie cell of its own cluster, never to a
+rail, so that an ECO frees it in metal. No spare output drives a net, except the
+clock gate's, which clocks the cluster's two flops.
+
+A flop taken by an ECO needs a clock, a reset and a scan enable. The cluster's
+clock gate hangs on a leaf of its domain's clock tree, with its enable and test
+enable tied low, and clocks the cluster's flops. The flops' scan enable pins
+are loads of the scan enable tree, and their reset pins are loads of their
+domain's reset network. An ECO that takes a flop joins the gate's enable to the
+enable it needs, or to the cluster's tie-high, and the flop's data to its new
+logic. A cluster takes the clock domain of most of its 16 nearest registers.
+The cost is one gate clock pin on a clock leaf per cluster, whose gated output
+never toggles while the enable is low, and two scan enable and reset loads per
+cluster. The spare flops clock nothing that is timed, so the tree's skew and
+balance figures leave them out.
+
+Spares are inserted after the scan stitch and before legalization, placed
+fixed, so that the legalizer places the logic around them, the floorplan's
+utilization is read without them, and neither the tie repair nor the stitch sees
+them. Their names say what they are (``spare_c07_nand2_1`` is the second nand2
+of cluster 7), and the spare gates, ties and diodes are ``dont_touch``. The
+flops and the clock gate are left free, since the clock tree builder and the
+repair of the scan enable and reset nets stop on a ``dont_touch`` load; they
+drive nothing that repair or timing sees. check-spares holds the final database
+to this plan.
+
+
 RTL freeze
 ----------
 

@@ -26,6 +26,10 @@ CASES = (
          ("--sdc", "tests/netlist/scan_enable_slew_limit.sdc"), "pins over a limit"),
     Case("scan_enable_spef_missing", "check_scan_enable.py", "tree", None,
          (), "extracted parasitics required"),
+    Case("scan_enable_deep", "check_scan_enable.py", "tree", None, ("--max-levels", "3"),
+         "scan_en is deeper than the planned 3 levels"),
+    Case("scan_enable_extra_buffer", "check_scan_enable.py", "cts", "tests/netlist/scan_enable_extra_buffer.tcl", (),
+         "edited adds 1 cell to scan_en"),
     Case("stim_pin_moved", "check_stim.py", "tree", "tests/netlist/stim_pin_moved.tcl", (),
          "stim_out_data[37] at x"),
     Case("stim_bits_swapped", "check_stim.py", "tree", "tests/netlist/stim_bits_swapped.tcl", (),
@@ -44,6 +48,15 @@ CASES = (
     Case("loop_spef_missing", "check_loop.py", "tree", None,
          ("--spef", "build/checks/no_such.spef", "--require-extracted"), "extracted parasitics required"),
     Case("util_wide_die", "check_util.py", "floorplan", "tests/netlist/util_wide_die.tcl", (), "off 3:2"),
+    Case("spares_record_missing", "check_spares.py", "tree", None, ("--record", "build/checks/no_such_spares.json"),
+         "not found"),
+    Case("spares_floating_input", "check_spares.py", "tree", "tests/netlist/spare_floating_input.tcl", (),
+         "spare_c05_nand2_0/A is floating"),
+    Case("spares_cluster_removed", "check_spares.py", "tree", "tests/netlist/spare_cluster_removed.tcl", (),
+         "cluster c12 is missing from the database"),
+    Case("spares_moved", "check_spares.py", "tree", "tests/netlist/spare_moved.tcl", (), "spare_c07_inv_0 moved from"),
+    Case("spares_supply_open", "check_spares.py", "tree", "tests/netlist/spare_supply_open.tcl", (),
+         "spare_c09_tielo_0/VDD has no power connection"),
 )
 
 
@@ -53,6 +66,7 @@ def arguments():
     parser.add_argument("--placed", type=Path, required=True, help="database placed without a clock tree")
     parser.add_argument("--floorplan", type=Path, required=True)
     parser.add_argument("--chains", type=Path, required=True)
+    parser.add_argument("--spares", type=Path, help="spares.json written by the flow; beside --odb by default")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "checks" / "cases")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--only", nargs="*", help="names of the cases to run")
@@ -62,8 +76,8 @@ def arguments():
 def run_case(case, args):
     folder = (args.out / case.name).resolve()
     folder.mkdir(parents=True, exist_ok=True)
-    bases = {"tree": args.odb, "placed": args.placed, "floorplan": args.floorplan,
-             "missing": folder / "missing.odb"}
+    bases = {"tree": args.odb, "cts": args.odb.parent / "10_cts.odb", "placed": args.placed,
+             "floorplan": args.floorplan, "missing": folder / "missing.odb"}
     database = bases[case.base]
     if case.edit:
         source = require(database, "base database")
@@ -72,15 +86,21 @@ def run_case(case, args):
         openroad(ROOT / "scripts" / "check_case.tcl", folder / "edit.log", 900, 1,
                  CASE_ODB=source.resolve(), CASE_EDIT=ROOT / case.edit, CASE_OUT=database)
         require(database, "edited database")
-    command = [sys.executable, ROOT / "scripts" / case.script, "--odb", database, "--out", folder / "check",
-               *case.arguments]
+    command = [sys.executable, ROOT / "scripts" / case.script, "--out", folder / "check", *case.arguments]
     if case.script == "check_scan.py":
         command += ["--chains", args.chains]
+    if case.script == "check_spares.py" and "--record" not in case.arguments:
+        command += ["--record", args.spares or args.odb.parent / "spares.json"]
     if case.script == "check_scan_enable.py":
         spefs = {"slow": args.odb.parent / "final_slow.spef", "fast": args.odb.parent / "final_fast.spef"}
         if case.name == "scan_enable_spef_missing":
             spefs["fast"] = folder / "no_such.spef"
         command += [f"--spef={corner}={path}" for corner, path in spefs.items()]
+        # an edited copy is walked as a later stage, while the timing keeps the database of the parasitics
+        stages = {"10_cts": bases["cts"], "edited" if case.edit else "final": database}
+        command += [f"--stage={name}={path}" for name, path in stages.items()]
+        database = args.odb
+    command += ["--odb", database]
     if case.script != "check_util.py":
         command += ["--threads", str(args.threads)]
     try:

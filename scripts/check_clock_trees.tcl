@@ -35,7 +35,8 @@ dict for {port network} $networks {
     set arrivals {}
     set other 0
     foreach pin $sinks {
-        if {![get_property $pin is_register_clock]} {
+        # spare flops sit behind a clock gate that is held off, so they take no part in skew
+        if {![get_property $pin is_register_clock] || [string match spare_* [get_full_name $pin]]} {
             incr other
             continue
         }

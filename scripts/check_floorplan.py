@@ -400,7 +400,9 @@ def check_chains(layout, chains_path, setup, masters, checker):
     checker.expect(sorted(chain["index"] for chain in chains) == sorted(wanted), "chain count and indices",
                    f"{len(chains)} chains against {len(wanted)}")
     driver_of = drivers(layout, masters)
-    flops = {name for name, entry in layout.components.items() if "SCD" in masters[entry["master"]]["pins"]}
+    # spare flops join no chain until an ECO puts them to use
+    flops = {name for name, entry in layout.components.items()
+             if "SCD" in masters[entry["master"]]["pins"] and not name.startswith("spare_")}
     chained = [flop for chain in chains for flop in chain["flops"]]
     checker.expect(len(chained) == len(set(chained)) and set(chained) == flops, "every flop in exactly one chain",
                    f"{len(set(chained))} of {len(flops)} flops chained, {len(chained) - len(set(chained))} repeated")

@@ -121,6 +121,8 @@ foreach chain $chains {
 }
 set unchained {}
 foreach inst [$block getInsts] {
+    # spare flops join no chain until an ECO puts them to use
+    if {[string match spare_* [$inst getName]]} continue
     if {[is_scan_flop $inst] && ![dict exists $chained $inst]} { lappend unchained [$inst getName] }
 }
 

@@ -2,6 +2,7 @@
 colours, or a routing congestion map from OpenROAD's heat map (CSV of tiles and their usage in percent)."""
 import argparse
 import csv
+import json
 import pathlib
 import sys
 
@@ -21,6 +22,9 @@ STYLE = {
 }
 
 
+# a layer number that the kit does not use
+SPARE_LAYER = 1000
+
 # usage bins of the congestion map, in percent, with their colours
 USAGE = [(50, 0xFFFFFF), (70, 0xB8D8F0), (85, 0x70B070), (100, 0xF0C040), (None, 0xD02020)]
 
@@ -35,10 +39,27 @@ def draw_gds(args):
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
-    view.load_layout(args.layout_file, False)
+    index = view.load_layout(args.layout_file, False)
     view.load_layer_props(args.layer_properties)
+    box = view.active_cellview().cell.dbbox()
+    if args.spares:
+        # spare clusters as red boxes over the layout
+        layout = view.cellview(index).layout()
+        layer = layout.layer(SPARE_LAYER, 0)
+        clusters = json.loads(pathlib.Path(args.spares).read_text())["clusters"]
+        if not clusters:
+            sys.exit(f"no spare clusters in {args.spares}")
+        for cluster in clusters:
+            x1, y1, x2, y2 = cluster["box"]
+            view.active_cellview().cell.shapes(layer).insert(db.DBox(x1 - 6, y1 - 6, x2 + 6, y2 + 6))
+        properties = lay.LayerPropertiesNode()
+        properties.source = f"{SPARE_LAYER}/0@{index + 1}"
+        properties.frame_color = 0xE00000
+        properties.fill_color = 0xE00000
+        properties.dither_pattern = 0
+        view.insert_layer(view.end_layers(), properties)
     view.max_hier()
-    save(view, view.active_cellview().cell.dbbox(), args.png_file, args.width)
+    save(view, box, args.png_file, args.width)
 
 
 def draw_congestion(args):
@@ -73,6 +94,7 @@ def main():
     parser.add_argument("png_file")
     parser.add_argument("--lef-dir", help="folder of the LEF views, for a DEF")
     parser.add_argument("--layer-properties", help="the kit's KLayout layer properties, for a GDS")
+    parser.add_argument("--spares", help="the spare cell record, whose clusters are marked on a GDS")
     parser.add_argument("--width", type=int, default=1500)
     args = parser.parse_args()
 

@@ -6,7 +6,9 @@ set srams [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $in
 # gated net runs across the die, and a gated register sits two cells below the tree like an
 # ungated one. insert_buffer needs one legalization in the session first.
 detailed_placement
-set gates [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $clock_gate_cell ? $inst : [continue]} }]
+set gates [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq $clock_gate_cell && ![string match spare_* [$inst getName]] ? $inst : [continue]}
+}]
 set leaves 0
 foreach gate $gates {
     incr leaves [buffer_gate_leaves $gate $clock_leaf_sinks $clock_leaf_budget]
@@ -17,7 +19,12 @@ foreach gate $gates {
 }
 puts "clock: $leaves leaf buffers behind clock gates, $copies clock gate copies"
 
-# the copies load the enable and scan enable nets
+# the test ports' trees, planned once the gate copies have added their scan enable loads; then the
+# copies' enable nets are repaired
+detailed_placement
+foreach port $scan_tree_ports {
+    build_port_tree $port
+}
 detailed_placement
 repair_design
 detailed_placement

@@ -80,6 +80,42 @@ set scan_chains {
 }
 set scan_stripe 40.0
 
+# spare cells: clusters on a staggered grid, whose diamonds of the given Manhattan radius tile the
+# core; rows of clusters lie one pitch apart and clusters two pitches apart within a row. A pitch
+# 10 um short of the radius leaves room for the cluster's own extent and for clusters moved out of
+# a keep-out. The units most likely to change get a cluster of their own where none lies near.
+set spare_radius 200.0
+set spare_pitch 180.0
+set spare_row_width 36.0
+set spare_keepout 12.0
+set spare_tie_loads 8
+set spare_mix {
+    sg13g2_sdfrbpq_1 flop 2
+    sg13g2_slgcp_1 gate 1
+    sg13g2_antennanp diode 2
+    sg13g2_inv_1 inv 2
+    sg13g2_buf_2 buf 2
+    sg13g2_nand2_1 nand2 3
+    sg13g2_nor2_1 nor2 2
+    sg13g2_xnor2_1 xnor2 2
+    sg13g2_mux2_1 mux2 1
+    sg13g2_a21oi_1 a21oi 2
+    sg13g2_o21ai_1 o21ai 2
+    sg13g2_nand3_1 nand3 1
+    sg13g2_a22oi_1 a22oi 1
+}
+set spare_dense_units {u_axil_regs u_blank_seq u_fit u_out_fmt}
+set spare_dense_distance 100.0
+
+# scan enable and test mode trees: nets of at most seven loads by location, which leaves room for
+# one antenna diode under the fanout limit of 8, held to 0.2 pF of estimated load, two thirds of the
+# library's limit, which leaves the closing repair's 20% and about 10% of routed detour
+set scan_tree_ports {scan_en test_mode}
+set scan_tree_loads 7
+set scan_tree_budget 0.200
+set scan_tree_levels 12
+set scan_tree_sizes {sg13g2_buf_2 0.050 sg13g2_buf_4 0.100 sg13g2_buf_8 0.160 sg13g2_buf_16 1.0}
+
 # clock trees
 # The trunk carries buf_4 with a repeater every 300 um, and the leaves buf_2. A leaf buffer drives
 # up to 50 fF, about 105 ps of slew at the typical corner against the limit of 150 ps, and a clock

@@ -1,5 +1,6 @@
 source flow/lib/open.tcl
 source flow/lib/clock.tcl
+source flow/lib/scan_enable.tcl
 
 load_stage $results/8_place.odb
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer

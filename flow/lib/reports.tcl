@@ -3,6 +3,8 @@ proc clock_arrivals {clock corner} {
     sta::worst_slack_cmd max
     set found {}
     foreach pin [all_registers -edge_triggered -clock $clock -clock_pins] {
+        # spare flops clock nothing that is timed
+        if {[string match spare_* [get_full_name $pin]]} continue
         set latest ""
         set paths [[lindex [$pin vertices] 0] path_iterator rise max]
         while {[$paths has_next]} {

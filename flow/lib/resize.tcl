@@ -1,6 +1,6 @@
 source flow/lib/open.tcl
 
-load_stage $results/6_global_place.odb
+load_stage $results/6_spares.odb
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 estimate_parasitics -placement
 

@@ -22,6 +22,7 @@ read_sdc constraints/arf_func.sdc
 set groups {
     moment_loop {{from {flops u_moment_loop?*} to {flops u_moment_loop?*}}}
     fit_sum {{from {flops u_fit?*} to {flops u_fit?total_sum_q* u_fit?total_carry_q*}}}
+    fit_stages {{to {flops u_fit?*}}}
     sram_read {{through {pins *?u_macro/A_DOUT*} to {flops u_ring?u_bank_??read_data* u_moment_loop?u_store_*?read_data*}}}
     ring_sample {{from {flops *} to {flops u_ring?sample_q*}}}
     sram_inputs {{to {cells *?u_macro}}}
