@@ -145,8 +145,10 @@ puts "eco: [llength $slew_missed] macro pins over their slew limit, $slew_buffer
 # buffer at 0.33 pF against its limit of 0.30 pF.
 repair_design -slew_margin 20 -cap_margin 20
 
-# the reroute after repair cost up to 50 ps on untouched paths in route-3, so the ECO repairs to 0.1 ns
-repair_timing -setup -setup_margin 0.1
+# the reroute after repair cost up to 50 ps on untouched paths in route-3, and the release holds
+# +0.120 ns at sign-off, so the ECO repairs to 0.17 ns. At 0.1 ns, release 1.2's first start ended
+# at +0.112 ns.
+repair_timing -setup -setup_margin 0.17
 repair_timing -hold -hold_margin $hold_margin
 
 # only new and resized cells move
