@@ -278,6 +278,11 @@ eco-rehearsal:
 	@grep -H -E "^(wns|tns|hold|moment|sram)" $(ECO_REPORTS)/timing_before.txt $(ECO_REPORTS)/timing_after.txt \
 		| sed 's|$(ECO_REPORTS)/||'
 
+# change lists that the ECO stage must refuse, each for its own reason, and one that it must accept
+.PHONY: eco-cases
+eco-cases:
+	$(PYTHON) tests/eco/run_cases.py --base $(ECO_BASE) --views $(ECO_VIEWS) --out build/eco-cases
+
 # the figures of every stage in one file
 summary: timing
 	@grep -H -E "^(wns|tns|hold|moment|sram|overflow|router|antenna|cells|cell_area|utilization)|^clock trees|registers, insertion" \

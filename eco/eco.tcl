@@ -161,6 +161,12 @@ dict for {pin net} $connected_before {
     }
 }
 
+# ECO_CHECK_ONLY=1 ends here, after the fanout check on the edited nets and before any wire or file is changed
+if {[info exists ::env(ECO_CHECK_ONLY)] && $::env(ECO_CHECK_ONLY) eq "1"} {
+    puts "eco: change list valid"
+    exit 0
+}
+
 destroy_wires [dict keys $touched]
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1

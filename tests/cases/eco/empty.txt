@@ -1,0 +1,1 @@
+# change list without a command

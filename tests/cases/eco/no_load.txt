@@ -1,0 +1,7 @@
+# output net without a load
+net eco_pair_middle
+net eco_pair_out
+connect spare_c00_inv_0/A u_fit.g_stage\[1\].channel_q\[0\]
+connect spare_c00_inv_0/Y eco_pair_middle
+connect spare_c00_inv_1/A eco_pair_middle
+connect spare_c00_inv_1/Y eco_pair_out
