@@ -463,6 +463,35 @@ placement: chains 0 to 5 hold ``clk_core`` flops and chains 6 and 7
 ``sg13g2_slgcp_1`` behind the wrapper ``arf_clock_gate``, with the test enable
 tied to ``scan_en``.
 
+A tester switches ``scan_en`` between shift and capture, so its network is a
+planned buffer tree with a known settle time. It is built at its own step of the
+clock stage, after the clock gates are copied (each copy adds a test enable
+load) and before the clock tree. The loads, about 8,100 scan flop and clock gate
+pins, are grouped by location into nets of at most seven, and groups of
+buffers are grouped again in the same way, up to a trunk from the east-edge pin.
+No net carries more than 0.2 pF of estimated load, two thirds of the library's
+limit of 0.3 pF, which leaves the closing repair's margin of 20% and about 10%
+for routed detours. The seventh load leaves room for one antenna diode under the
+fanout limit of 8. A tree buffer on a net longer than 250 um is at least buf_8,
+whose larger gate keeps the net within the antenna rule. The tree has at most
+12 levels from the pin to any load, and no later stage may add, resize or remove
+any of its cells (check-scan-enable). ``test_mode`` has three loads and needs
+no tree.
+
+.. list-table:: Scan enable tree (run route-x3, global route)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - loads
+     - 8,126 pins
+   * - buffers
+     - 1,372
+   * - levels, pin to deepest load
+     - 11
+   * - cells added by repair and antenna repair after the tree
+     - 0
+
 
 Memories
 --------

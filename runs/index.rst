@@ -178,3 +178,23 @@ clock tree they use ideal clocks and placement-estimated wires.
      - 0
      - 899,774
      - 55,574
+   * - route-x1
+     - c34c13b (work tree)
+     - final database, sign-off without the decks
+     - +0.246
+     - 0.000
+     - +0.030
+     - 0
+     - not run
+     - 932,040
+     - not kept
+   * - route-x3
+     - c34c13b (work tree)
+     - global route
+     - -0.017
+     - -0.017
+     - +0.054
+     - 0
+     - not run
+     - not kept
+     - not kept

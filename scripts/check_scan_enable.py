@@ -224,12 +224,15 @@ def check():
     # the flow leaves a port of few loads on its repaired net, which then stands as planned
     first = next(iter(stages))
     notes = ["scan_en and test_mode free of case analysis, functional constraints otherwise"]
+    # a port without a planned tree keeps its repaired net, whose later additions are reported, not judged
+    untreed = set()
     for port in PORTS:
         if any(re.fullmatch(rf"{port}_tree_\d+", name) for name in stages[first][port]["cells"]):
             continue
+        untreed.add(port)
         loads = stages[first][port]["loads"]
-        notes.append(f"{port} has no planned tree in {first}, so its {len(changes[first, port]['planned'])} "
-                     f"cells there stand as planned")
+        notes.append(f"{port} has no planned tree in {first} ({loads} loads), so additions to its "
+                     f"{len(changes[first, port]['planned'])} repaired cells are reported only")
         if loads > tree_loads:
             failures.append(f"no planned {port} tree in {first} for {loads} loads")
     for stage in stages:
@@ -247,6 +250,11 @@ def check():
                 shown = ", ".join(f"{name} ({change['cells'].get(name, 'gone')})" for name in change[kind][:4])
                 more = f" and {len(change[kind]) - 4} more" if len(change[kind]) > 4 else ""
                 print(f"  {port} {kind}: {shown}{more}")
+            if port in untreed:
+                if change["added"] or change["resized"] or change["removed"]:
+                    notes.append(f"{stage} changes {port}'s repaired net: {len(change['added'])} added, "
+                                 f"{len(change['resized'])} resized, {len(change['removed'])} removed")
+                continue
             if change["added"]:
                 failures.append(f"{stage} adds {plural(len(change['added']), 'cell')} to {port}")
             if change["resized"]:

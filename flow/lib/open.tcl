@@ -31,10 +31,17 @@ proc load_stage {odb {test_pins free}} {
     set_max_transition $::max_slew [current_design]
 }
 
-# repair and placement add cells without supply connections
+# repair and placement add cells without supply connections. The antenna repair leaves a spare flop
+# PLACED, at its place, when it puts diodes beside it (cluster c60 in release 1.2's first start), so
+# the spares are fixed again.
 proc save_stage {name} {
     global results
     global_connect
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+            $inst setPlacementStatus FIRM
+        }
+    }
     write_db $results/$name.odb
 }
 
