@@ -132,7 +132,40 @@ Test
        ``clk_core``, 6 and 7 on ``clk_fabric``
 
 In the shift mode the resets must be held inactive. The chains hold
-7,190 flops (run release-1.1, check-scan).
+7,190 flops (run release-1.2-s1, check-scan).
+
+``scan_en`` reaches 8,126 scan flop and clock gate pins through a planned tree of
+1,372 buffers in at most 11 levels. A change on the pin reaches the last of them
+3.525 ns later at the slow corner and 1.740 ns later at the fast corner (run release-1.2-s1,
+check-scan-enable). The test controller must allow 4.5 ns between a change on
+``scan_en`` and the next active edge of either clock, which is the slow-corner
+figure with a margin of about 25%. ``test_mode`` reaches its three loads within
+0.64 ns and is meant to be held for a whole test.
+
+
+Metal-only changes
+------------------
+
+The block carries 79 clusters of spare cells, so that a change found after tape-out
+can be made in the metal layers alone. Every standard-cell site lies within
+200 um of a cluster. A cluster holds two scan flops (``sg13g2_sdfrbpq_1``), a
+clock gate (``sg13g2_slgcp_1``), two antenna diodes, 18 small gates (nand2,
+nor2, xnor2, mux2, a21oi, o21ai, nand3, a22oi, inverters and buffers), six
+tie-low cells and one tie-high cell. The spares take 30,674 um2, 3.3% of the
+standard-cell area. Their names give cluster, function and index
+(``spare_c07_nand2_1``), and the final database's listing gives every spare's
+place (check-spares, spares.tsv).
+
+Every spare input is tied low through a tie cell of its own cluster, so an ECO
+frees it by cutting that connection in metal. The cluster's clock gate hangs on
+a leaf of its clock domain's tree with its enable tied low, and clocks the
+cluster's two flops, whose scan enable and reset pins are already loads of their
+networks. A flop taken by an ECO therefore gets its clock by joining the gate's
+enable to an enable net, or to the cluster's tie-high, and needs no new buffer.
+A rerouted net that breaks the antenna rule takes a spare diode of the nearest
+cluster. The ECO stage in eco/ reads a list of such connections, reroutes only
+the nets that it touches, and fails rather than add, move or resize any cell
+(run eco-rehearsal-s1 rehearses it on this release).
 
 
 Supplies

@@ -198,3 +198,23 @@ clock tree they use ideal clocks and placement-estimated wires.
      - not run
      - not kept
      - not kept
+   * - release-1.2-s1
+     - c34c13b
+     - GDS, hand-off views, whole sign-off run (record failed), own checks
+     - +0.112
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 937,450
+     - not kept
+   * - eco-rehearsal-s1
+     - 2b165f2 on release-1.2-s1
+     - metal-only ECO, whole sign-off run (record failed, then recorded)
+     - +0.113
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 937,450
+     - not kept

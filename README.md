@@ -60,8 +60,27 @@ Release 1.1 against release 1.0, same outline, pins and macro places:
 
 ## Status
 
-Release 1.1, with figures from the release run release-1.1 (database of
-commit 57d29f1). Release 1.0 stays available at commit 46455ef.
+Release 1.1 is the signed-off release, with figures from the release run
+release-1.1 (database of commit 57d29f1). Release 1.0 stays available at commit
+46455ef. Every figure in the tables above is release 1.1's.
+
+Release 1.2, which makes the block ready for a change in metal alone, is on
+main but not yet signed off. It adds 79 clusters of spare cells (specification,
+section Spare cells), a planned `scan_en` tree with a stated settle time, and a
+scripted metal-only ECO stage in eco/ with a logically neutral rehearsal and its
+own sign-off configuration. Its release database is being built by one
+`make signoff` at commit 913f691 into an empty build folder. The first start,
+at commit c34c13b (run release-1.2-s1), passed every sign-off check that had
+finished, but ended at +0.112 ns of setup slack against release 1.1's +0.120 ns
+floor, and check-spares and check-scan-enable failed on it. The fixes are in
+913f691: the ECO repairs to 0.17 ns, spares are fixed again after the antenna
+repair, and `test_mode`, which keeps its repaired net, is reported rather than
+judged. Its core tree register skew at sign-off was 0.587 ns, against
+0.730 ns in release 1.1. The metal-only ECO was rehearsed on that database
+(run eco-rehearsal-s1): an inverter pair in each quarter and a spare flop
+cloning a register were connected in metal, 27 nets were rerouted, no cell
+was added, moved or resized, and its own sign-off run passed every check
+but record, which had no row for it yet.
 
 Closed: the specification, interface and design review; the full-size RTL,
 frozen at commit 459b16b and changed since only for the review findings R1 to
@@ -73,8 +92,10 @@ state; four proofs in formal/; the four-state reset check; the constraints for
 both modes; the flow to GDS with clock trees of small buffers and local clock
 gate copies, routing and three ECO rounds; the project's own checks (scan shift,
 scan enable network, stimulus bus, loop slack, tree balance, utilization,
-hand-off views); hand-off views that stand alone; `make signoff` from
-synthesis to the hand-off views with every check.
+spare cells, hand-off views); hand-off views that stand alone; `make signoff`
+from synthesis to the hand-off views with every check; spare cells and the
+planned scan enable tree in the flow; the metal-only ECO stage, its rehearsal
+and its bad change lists.
 
 RTL freeze: from commit 459b16b on, a change to rtl/ needs a reason from a
 report, a review finding or a failing test, given in its commit. The changes
@@ -128,11 +149,12 @@ Open, each with its reason:
   the drivers of late groups are upsized again at global route. No balance
   runs on extracted parasitics, because one tried in the ECO (route-11 record)
   did not hold once the touched nets were routed again.
-- The scan enable network passes its slew, capacitance and fanout limits
-  (release-1.1, check-scan-enable) but runs through 43 levels of 1,464
-  buffers, built by repair rather than as a planned tree, so `scan_en`
-  reaches its last flops late. Shift at 25 MHz leaves room for it. No
-  insertion delay of `scan_en` is specified or checked.
+- `scan_en` settles 3.525 ns after a change at the slow corner (release-1.2-s1,
+  check-scan-enable), through a planned tree of 1,372 buffers in 11 levels that
+  no later stage changed. `test_mode`, with three loads, keeps its repaired
+  net, which took four antenna diodes at routing.
+- The spare flops are not in a scan chain, so a flop that an ECO takes is
+  tested only in the functional mode until the chains are stitched again.
 
 ## Use
 
@@ -148,10 +170,13 @@ Open, each with its reason:
 | `make signoff` | the flow from a clean checkout, the hand-off views, `signoff run` whole and the project's own checks; every part runs and the target fails at the end if one failed |
 | `make proofs` | the proofs in formal/, each of which must pass while its reachable copy fails |
 | `make check-cases`, `make check-handoff-cases` | the own checks on deliberately bad inputs, each of which must fail for its reason |
+| `make eco-rehearsal` | the metal-only ECO stage with the rehearsal's change list on a routed database (ECO_BASE), into build/eco-rehearsal, with extraction, timing before and after, and the GDS; `signoff run signoff/arf_eco.toml` signs it off |
+| `make eco-cases` | bad change lists, each of which the ECO stage must refuse for its reason |
 | `python3 model/gen_vectors.py` | regenerates the bench vectors in tests/cases |
 
 Release 1.0 is rebuilt by `git checkout 46455ef` and `make signoff` (its
-database came from commit 0982323, which differs only in documents and runs/).
+database came from commit 0982323, which differs only in documents and runs/),
+and release 1.1 by `git checkout 8969a15` and `make signoff`.
 
 build/ is meant to be a link to a folder outside the checkout (for example
 under /var/cache). The flow reads the platform and kit files in place under
