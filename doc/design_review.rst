@@ -310,7 +310,7 @@ plusargs (``test=NAME``).
      - A release database comes from one ``make signoff`` at the release
        commit into an empty build folder. A fix after that start means a new
        start, and the run record says so.
-     - the release run record
+     - run records release-1.2-s1 and release-1.2
    * - P1
      - Spares fixed before global placement reach the tie-fanout repair,
        which gives each load a tie of its own, and the scan stitch, which

@@ -4,7 +4,7 @@ Cottonwood-ARF integration notes
 ``arf`` is delivered as a hard macro for the chip's top level. These notes give
 what the top needs to place, power, clock and time it and cannot read from the
 views. Every figure names the run in runs/ that produced it, and the views in
-build/handoff come from the same run (release-1.1).
+build/handoff come from the same run (release-1.2).
 
 
 Hand-off views
@@ -64,7 +64,8 @@ single-cycle paths and carry no synchronizer. Both pins sit side by side on the
 north edge, and the block balances the fabric tree to the core tree. The top
 must deliver the two clocks to the pins with the same insertion delay, within
 its own share of the skew. The block's own insertion delay from the pins to its
-registers, as a mean over the registers of each tree, is given below.
+registers, as a mean over the registers of each tree, is given below (run
+release-1.2, sign-off clocks).
 
 .. list-table::
    :header-rows: 1
@@ -73,11 +74,11 @@ registers, as a mean over the registers of each tree, is given below.
      - slow corner
      - fast corner
    * - clk_core
-     - 2.63 ns
-     - 1.04 ns
-   * - clk_fabric
-     - 2.54 ns
+     - 2.68 ns
      - 1.05 ns
+   * - clk_fabric
+     - 2.62 ns
+     - 1.08 ns
 
 ``clk_core`` is shared with the stimulation controller, whose 128-bit pattern
 bus crosses the block with exactly three register stages on every bit.
@@ -132,11 +133,11 @@ Test
        ``clk_core``, 6 and 7 on ``clk_fabric``
 
 In the shift mode the resets must be held inactive. The chains hold
-7,190 flops (run release-1.2-s1, check-scan).
+7,190 flops (run release-1.2, check-scan).
 
 ``scan_en`` reaches 8,126 scan flop and clock gate pins through a planned tree of
 1,372 buffers in at most 11 levels. A change on the pin reaches the last of them
-3.525 ns later at the slow corner and 1.740 ns later at the fast corner (run release-1.2-s1,
+3.525 ns later at the slow corner and 1.740 ns later at the fast corner (run release-1.2,
 check-scan-enable). The test controller must allow 4.5 ns between a change on
 ``scan_en`` and the next active edge of either clock, which is the slow-corner
 figure with a margin of about 25%. ``test_mode`` reaches its three loads within
@@ -165,7 +166,7 @@ enable to an enable net, or to the cluster's tie-high, and needs no new buffer.
 A rerouted net that breaks the antenna rule takes a spare diode of the nearest
 cluster. The ECO stage in eco/ reads a list of such connections, reroutes only
 the nets that it touches, and fails rather than add, move or resize any cell
-(run eco-rehearsal-s1 rehearses it on this release).
+(run eco-rehearsal rehearses it on this release).
 
 
 Supplies
@@ -178,11 +179,11 @@ on Metal5 and TopMetal1 just inside the die. The abstract gives each strap as
 a pin. The top connects them from TopMetal2 by vias on the straps, along their
 whole length where it can.
 
-At the workload the block draws 41.4 mW at the typical corner, about
-35 mA from 1.2 V, of which 11.8 mW in its clock trees. The block keeps half of
+At the workload the block draws 42.7 mW at the typical corner, about
+36 mA from 1.2 V, of which 12.9 mW in its clock trees. The block keeps half of
 the 3% static drop limit, 18 mV, for its own grid, and leaves the other half to
 the chip's grid and package. With the straps held at the supply, its grid
-drops 1.8 mV (0.15%) at that power (run release-1.1, sign-off power and ir).
+drops 1.8 mV (0.15%) at that power (run release-1.2, sign-off power and ir).
 
 
 Physical

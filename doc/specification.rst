@@ -478,7 +478,7 @@ whose larger gate keeps the net within the antenna rule. The tree has at most
 any of its cells (check-scan-enable). ``test_mode`` has three loads and needs
 no tree.
 
-.. list-table:: Scan enable tree (run route-x3, global route)
+.. list-table:: Scan enable tree (run release-1.2, check-scan-enable)
    :header-rows: 1
 
    * - figure
@@ -489,8 +489,15 @@ no tree.
      - 1,372
    * - levels, pin to deepest load
      - 11
-   * - cells added by repair and antenna repair after the tree
+   * - cells added, resized or removed after the tree
      - 0
+   * - worst slew, slow and fast corners
+     - 0.602 ns, 0.378 ns
+   * - latest arrival after a change on the pin, slow and fast corners
+     - 3.525 ns, 1.740 ns
+
+The test controller must allow 4.5 ns between a change on ``scan_en`` and the
+next active clock edge, the slow-corner arrival with about 25% of margin.
 
 
 Memories

@@ -218,3 +218,23 @@ clock tree they use ideal clocks and placement-estimated wires.
      - 0
      - 937,450
      - not kept
+   * - release-1.2
+     - 913f691
+     - GDS, hand-off views, whole and release sign-off runs, own checks
+     - +0.220
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 937,459
+     - 57,630
+   * - eco-rehearsal
+     - 913f691 on release-1.2
+     - metal-only ECO, whole sign-off run
+     - +0.220
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 937,459
+     - 57,630

@@ -12,75 +12,65 @@ pattern bus through three register stages.
 
 <img src="runs/arf-small.png" width="420" alt="routed arf">
 
-Release 1.1 cuts the block's workload power from 54.9 to 41.4 mW, 11.8 mW of it
-in the clock trees, on release 1.0's outline, pins and macro places.
-`signoff run signoff/arf.toml` gives SIGNOFF PASS with 30 checks passed on the release database,
-`signoff run --release` gives SIGNOFF PASS with 31 checks passed with the lock compared, and
-every check of the project's own passes. Of the release's own targets, the
-core tree's skew (0.30 ns) is missed, at 0.730 ns. The figures below come from
-the release run release-1.1 (runs/release-1.1.rst), whose database `make
-signoff` built at commit 57d29f1, from a clean checkout of 8f3ab51 into an
-empty build folder and on through the fixes that followed in the same folder.
+Release 1.2 makes the block ready for a change in metal alone, on release
+1.0's outline, pins and macro places. It carries 79 clusters of spare cells
+within 200 um of every site, a planned `scan_en` tree that settles in 3.525 ns
+at the slow corner, and a scripted metal-only ECO stage, rehearsed on the
+release database. `signoff run --release` gives SIGNOFF PASS with 31 checks
+passed on the release database, with the lock compared, and every check of the
+project's own passes. Of the release's own targets, the core tree's skew
+(0.30 ns) is missed, at 0.587 ns. The figures below come from the release run
+release-1.2 (runs/release-1.2.rst), whose database one `make signoff` built at
+commit 913f691 from a clean checkout into an empty build folder.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 250 ps | 8.138 ns | setup slack +0.179 ns, extracted | release-1.1, slack |
-| fabric clock | 16.276 ns | met, extracted | release-1.1, slack |
-| hold, slow and fast corners, 50 ps | no violation | +0.178 ns slow, +0.052 ns fast | release-1.1, slack |
-| scan shift at 25 MHz | timed | setup +2.95 ns | release-1.1, slack |
-| moment update in one cycle | slack reported on its own | +3.217 ns, slow corner | release-1.1, check-loop |
-| throughput inside a burst | at least 1.0 sample a cycle | 1.0 | release-1.1, bench (test=workload) |
-| cleaned stream bit-exact with the model | every beat, across blanking edges | 12 of 12 runs on RTL, synthesized and final netlists | release-1.1, bench and gatesim |
-| final netlist against the RTL | equal | proved for all 7,208 registers and 236 outputs | release-1.1, rtl |
-| stimulus bus, port to port | 3 cycles, equal for every bit | 3 cycles on all 129 bits, pins at equal x | release-1.1, check-stim |
-| clock trees | within 150 ps of each other | 86 ps at slow, 13 ps at fast | release-1.1, check-clock-trees |
-| clock slew at the typical corner | 150 ps | 131 ps | release-1.1, clocks |
-| outline | 3:2, 54% utilization, release 1.0's | 2,293.85 x 1,529.23 um, 54.12% at the floorplan, 59.4% routed; pins, pin order and outline unchanged | release-1.1, check-util, placement and frozen |
-| die area | at most 3,513,000 um2 | 3,507,817 um2 | release-1.1, goals |
-| static IR drop | 3% per rail | 0.15% (1.8 mV) at 41.4 mW of workload power | release-1.1, ir and power |
-| layers | signals Metal1 to Metal5, nothing on TopMetal2 | 3.44 m of signal wire on Metal2 to Metal5 | release-1.1, routing |
-| DRC, LVS | clean | clean | release-1.1, drc and lvs |
-| full scan | every flop | 7,190 flops on 8 chains, shift simulated | release-1.1, check-scan |
-| coverage | 90% of lines and branches | 99.7% of lines, 98.4% of branches | release-1.1, coverage |
-| hand-off views | standing alone, consistent | GDS, LEF, netlist, both Liberty views, SPEF and SDC per mode and corner agree; 45 of 45 spoiled copies fail their check | release-1.1, check-handoff |
+| core clock, slow corner, 5% OCV, 250 ps | 8.138 ns | setup slack +0.220 ns, extracted | release-1.2, slack |
+| fabric clock | 16.276 ns | met, extracted | release-1.2, slack |
+| hold, slow and fast corners, 50 ps | no violation | +0.205 ns slow, +0.050 ns fast | release-1.2, slack |
+| scan shift at 25 MHz | timed | setup +2.09 ns | release-1.2, slack |
+| moment update in one cycle | slack reported on its own | +2.843 ns, slow corner | release-1.2, check-loop |
+| throughput inside a burst | at least 1.0 sample a cycle | 1.0 | release-1.2, bench (test=workload) |
+| cleaned stream bit-exact with the model | every beat, across blanking edges | 12 of 12 runs on RTL, synthesized and final netlists | release-1.2, bench and gatesim |
+| final netlist against the RTL | equal | proved for all 7,208 registers and 236 outputs | release-1.2, rtl |
+| stimulus bus, port to port | 3 cycles, equal for every bit | 3 cycles on all 129 bits, pins at equal x | release-1.2, check-stim |
+| clock trees | within 150 ps of each other | 56 ps at slow, 35 ps at fast | release-1.2, check-clock-trees |
+| clock slew at the typical corner | 150 ps | 129 ps | release-1.2, clocks |
+| outline | 3:2, 54% utilization, release 1.0's | 2,293.85 x 1,529.23 um, 54.12% at the floorplan, 60.5% routed; pins, pin order and outline unchanged | release-1.2, check-util, placement and frozen |
+| die area | at most 3,513,000 um2 | 3,507,817 um2 | release-1.2, goals |
+| static IR drop | 3% per rail | 0.15% (1.8 mV) at 42.7 mW of workload power | release-1.2, ir and power |
+| layers | signals Metal1 to Metal5, nothing on TopMetal2 | 3.47 m of signal wire on Metal2 to Metal5 | release-1.2, routing |
+| DRC, LVS | clean | clean | release-1.2, drc and lvs |
+| full scan | every flop | 7,190 flops on 8 chains, shift simulated; the 158 spare flops are in no chain | release-1.2, check-scan |
+| coverage | 90% of lines and branches | 99.7% of lines, 98.4% of branches | release-1.2, coverage |
+| spare cells | every site within 200 um of a cluster, 1.5% to 4% of the cell area | 79 clusters, 2,370 cells, 30,674 um2 (3.27%), worst site 186 um away | release-1.2, check-spares |
+| scan enable tree | at most 12 levels, nothing added after it | 11 levels, 1,372 buffers, nothing added; settles in 3.525 ns slow, 1.740 ns fast | release-1.2, check-scan-enable |
+| metal-only ECO | base layers, pins and outline unchanged | rehearsal: 0 cells added, moved or resized, 27 nets rerouted, sign-off passes | eco-rehearsal, frozen |
 
-Release 1.1 against release 1.0, same outline, pins and macro places:
+Release 1.2 against release 1.1, same outline, pins and macro places:
 
-| figure | release 1.0 | release 1.1 | release 1.1 target |
+| figure | release 1.1 | release 1.2 | release 1.2 target |
 |---|---|---|---|
-| workload power | 54.86 mW | 41.44 mW | at most 44.0 mW |
-| clock power | 24.97 mW | 11.77 mW | at most 14.0 mW |
-| core tree register skew, slow corner | 0.487 ns | 0.730 ns | at most 0.30 ns (missed) |
-| cell area | 995,694 um2 | 899,774 um2 | at most 995,694 um2 |
-| setup slack, slow corner | +0.120 ns | +0.179 ns | at least +0.120 ns |
-| hold slack, fast corner | +0.036 ns | +0.052 ns | met |
-| clock buffers (buf_16, buf_8, buf_4, buf_2) | 2,695, 451, 0, 0 | 29, 116, 141, 2,043 | |
-| hold delay cells | 918 | 537 | |
-| placed cells | 55,998 | 55,574 | |
+| workload power | 41.44 mW | 42.71 mW | at most 44.0 mW |
+| clock power | 11.77 mW | 12.92 mW | at most 14.0 mW |
+| core tree register skew, slow corner | 0.730 ns | 0.587 ns | reported (0.30 ns missed) |
+| cell area | 899,774 um2 | 937,459 um2, spares included | at most 995,694 um2 |
+| setup slack, slow corner | +0.179 ns | +0.220 ns | at least +0.120 ns |
+| hold slack, fast corner | +0.052 ns | +0.050 ns | met |
+| scan enable tree | 1,464 buffers, 43 levels | 1,372 buffers, 11 levels | at most 12 levels |
+| placed cells | 55,574 | 57,630 | |
 
 ## Status
 
-Release 1.1 is the signed-off release, with figures from the release run
-release-1.1 (database of commit 57d29f1). Release 1.0 stays available at commit
-46455ef. Every figure in the tables above is release 1.1's.
-
-Release 1.2, which makes the block ready for a change in metal alone, is on
-main but not yet signed off. It adds 79 clusters of spare cells (specification,
-section Spare cells), a planned `scan_en` tree with a stated settle time, and a
-scripted metal-only ECO stage in eco/ with a logically neutral rehearsal and its
-own sign-off configuration. Its release database is being built by one
-`make signoff` at commit 913f691 into an empty build folder. The first start,
-at commit c34c13b (run release-1.2-s1), passed every sign-off check that had
-finished, but ended at +0.112 ns of setup slack against release 1.1's +0.120 ns
-floor, and check-spares and check-scan-enable failed on it. The fixes are in
-913f691: the ECO repairs to 0.17 ns, spares are fixed again after the antenna
-repair, and `test_mode`, which keeps its repaired net, is reported rather than
-judged. Its core tree register skew at sign-off was 0.587 ns, against
-0.730 ns in release 1.1. The metal-only ECO was rehearsed on that database
-(run eco-rehearsal-s1): an inverter pair in each quarter and a spare flop
-cloning a register were connected in metal, 27 nets were rerouted, no cell
-was added, moved or resized, and its own sign-off run passed every check
-but record, which had no row for it yet.
+Release 1.2, with figures from the release run release-1.2 (database of commit
+913f691; the release commit changes only documents and runs/ from it). Its
+`make signoff` ran every part: the whole sign-off run passed every check but
+record, which held release 1.1's figures, and `signoff run --release` passed
+all 31 once runs/signoff.csv was renewed from the release database. Release
+1.1 stays available at commit 8969a15 and release 1.0 at commit 46455ef. The
+first start of release 1.2, at commit c34c13b (run release-1.2-s1), ended at
++0.112 ns of setup slack and failed check-spares and check-scan-enable. Its
+fixes are in 913f691.
 
 Closed: the specification, interface and design review; the full-size RTL,
 frozen at commit 459b16b and changed since only for the review findings R1 to
@@ -108,9 +98,9 @@ specification, section RTL freeze.
 
 Open, each with its reason:
 
-- The core tree's register skew is 0.730 ns at the slow corner against the
-  target of 0.30 ns (release-1.1; best 0.646 ns in route-9), and above release
-  1.0's 0.487 ns, although setup slack rose to +0.179 ns. The tree is balanced
+- The core tree's register skew is 0.587 ns at the slow corner against release
+  1.1's target of 0.30 ns (release-1.2; 0.730 ns in release 1.1, 0.487 ns in
+  release 1.0). Release 1.2 reports it and has no target of its own for it. The tree is balanced
   on placement estimates. Once routed, pads that the tree stage stacks in front
   of ungated leaf buffers and clock nets that detour around the macros into
   the SRAM strips make some groups late. Tried: balancing at the tree stage
@@ -125,6 +115,8 @@ Open, each with its reason:
 - Glitch power is not in the power figure, because the activity comes from a
   simulation without cell delays.
 - The timing models carry no OCV derate. The top applies its own.
+- The clock power rose from 11.77 to 12.92 mW against release 1.1. The 79
+  spare clock gates on clock leaves are part of it; the rest was not split out.
 
 ## Known weaknesses
 
@@ -149,7 +141,7 @@ Open, each with its reason:
   the drivers of late groups are upsized again at global route. No balance
   runs on extracted parasitics, because one tried in the ECO (route-11 record)
   did not hold once the touched nets were routed again.
-- `scan_en` settles 3.525 ns after a change at the slow corner (release-1.2-s1,
+- `scan_en` settles 3.525 ns after a change at the slow corner (release-1.2,
   check-scan-enable), through a planned tree of 1,372 buffers in 11 levels that
   no later stage changed. `test_mode`, with three loads, keeps its repaired
   net, which took four antenna diodes at routing.
