@@ -1,12 +1,18 @@
 CHECK_RESULTS ?= $(RESULTS)
 CHECK_ODB ?= $(CHECK_RESULTS)/final.odb
-CHECK_PLACED_ODB ?= $(CHECK_RESULTS)/8_place.odb
-CHECK_FLOORPLAN_ODB ?= $(CHECK_RESULTS)/3_floorplan.odb
 CHECK_CHAINS ?= $(CHECK_RESULTS)/scan_chains.json
-CHECK_SPARES ?= $(CHECK_RESULTS)/spares.json
+
+# A metal-only ECO writes only its final database, so the stages before it and the flow's records are read from
+# its base. CHECK_CHANGES names the ECO's change list, which the spare, scan and clock tree checks then follow.
+CHECK_BASE_RESULTS ?= $(CHECK_RESULTS)
+CHECK_CHANGES ?=
+CHECK_PLACED_ODB ?= $(CHECK_BASE_RESULTS)/8_place.odb
+CHECK_FLOORPLAN_ODB ?= $(CHECK_BASE_RESULTS)/3_floorplan.odb
+CHECK_SPARES ?= $(CHECK_BASE_RESULTS)/spares.json
+CHECK_CHANGES_OPTION = $(if $(CHECK_CHANGES),--changes $(CHECK_CHANGES))
 CHECK_THREADS ?= 4
 CHECK_PYTHON ?= python3
-CHECKS_DIR := build/checks
+CHECKS_DIR ?= build/checks
 CHECK_TARGETS := check-scan check-scan-enable check-stim check-loop check-clock-trees check-util check-spares
 
 .PHONY: checks $(CHECK_TARGETS) check-cases
@@ -21,7 +27,7 @@ checks:
 	echo "checks: PASS $(CHECK_TARGETS)"
 
 check-scan:
-	$(CHECK_PYTHON) scripts/check_scan.py --odb $(CHECK_ODB) --chains $(CHECK_CHAINS) \
+	$(CHECK_PYTHON) scripts/check_scan.py --odb $(CHECK_ODB) --chains $(CHECK_CHAINS) $(CHECK_CHANGES_OPTION) \
 		--threads $(CHECK_THREADS) --out $(CHECKS_DIR)/scan
 
 # stages held to the test port trees planned at clock tree synthesis
@@ -30,7 +36,7 @@ SCAN_ENABLE_STAGES := 10_cts 11_global_route 12_route 14_eco 15_eco final
 check-scan-enable:
 	$(CHECK_PYTHON) scripts/check_scan_enable.py --odb $(CHECK_ODB) \
 		--spef slow=$(CHECK_RESULTS)/final_slow.spef --spef fast=$(CHECK_RESULTS)/final_fast.spef \
-		$(foreach stage,$(SCAN_ENABLE_STAGES),--stage $(stage)=$(CHECK_RESULTS)/$(stage).odb) \
+		$(foreach stage,$(SCAN_ENABLE_STAGES),--stage $(stage)=$(CHECK_BASE_RESULTS)/$(stage).odb) \
 		--threads $(CHECK_THREADS) --out $(CHECKS_DIR)/scan_enable
 
 check-stim:
@@ -44,13 +50,13 @@ check-clock-trees:
 	$(CHECK_PYTHON) scripts/check_clock_trees.py --odb $(CHECK_ODB) \
 		--sdc func=constraints/arf_func.sdc --sdc shift=constraints/arf_shift.sdc \
 		--spef slow=$(CHECK_RESULTS)/final_slow.spef --spef fast=$(CHECK_RESULTS)/final_fast.spef --require-extracted \
-		--threads $(CHECK_THREADS) --out $(CHECKS_DIR)/clock_trees
+		$(CHECK_CHANGES_OPTION) --threads $(CHECK_THREADS) --out $(CHECKS_DIR)/clock_trees
 
 check-util:
 	$(CHECK_PYTHON) scripts/check_util.py --odb $(CHECK_FLOORPLAN_ODB) --out $(CHECKS_DIR)/util
 
 check-spares:
-	$(CHECK_PYTHON) scripts/check_spares.py --odb $(CHECK_ODB) --record $(CHECK_SPARES) \
+	$(CHECK_PYTHON) scripts/check_spares.py --odb $(CHECK_ODB) --record $(CHECK_SPARES) $(CHECK_CHANGES_OPTION) \
 		--threads $(CHECK_THREADS) --out $(CHECKS_DIR)/spares
 
 # the checks on deliberately bad inputs, each of which must fail

@@ -9,8 +9,10 @@ requirements alone, added the rows marked S, and readings of the routed
 design at RTL freeze and at releases 1.0 and 1.1 added the rows marked R. The
 plan of release 1.2 (spare cells, a planned scan enable tree and a rehearsed
 metal-only ECO) was read against the flow and the sign-off before it was
-built, which added the rows marked P. Bench runs are named by their
-plusargs (``test=NAME``).
+built, which added the rows marked P. The plan of revision 2 (STATUS.SATURATED
+and the ID, in metal alone on release 1.2) was read the same way and added the
+rows marked E, and a reading of release 1.2 added R13 and R14. Bench runs are
+named by their plusargs (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -360,3 +362,65 @@ plusargs (``test=NAME``).
      - Spares come after the floorplan, and the rehearsal's nets are chosen
        by slack.
      - check-util, rehearsal sign-off
+   * - R13
+     - Release 1.2's whole ``make signoff`` failed record alone, because
+       runs/signoff.csv still held release 1.1's figures, and it was not
+       repeated after the renewal. ``--release`` on the same database passed,
+       but the whole run's extra DRC rules never ran against the renewed
+       record.
+     - low
+     - runs/signoff.csv is renewed for both configurations from a
+       development run whose inputs equal the release's, before the release
+       start, so that the release's whole runs pass record too.
+     - run records rev2-dev and release-1.3
+   * - R14
+     - Clock power rose by 1.15 mW from release 1.1 to 1.2, and only part of
+       it was put down to the 79 spare clock gates.
+     - low
+     - Split from the sign-off power report by scripts/clock_power_split.py.
+       The gates' clock pins load the leaves by 0.067 mW. The gates' own
+       0.139 mW falls in the combinational group, since their outputs carry
+       no clock. The other 1.08 mW comes from the core tree built again over
+       the spare sinks: 64 buf_16 leaf drivers (2.08 mW) against less
+       buffering at the levels above them.
+     - run record release-1.3
+   * - E1
+     - The project's own checks fail on the revised database by
+       construction. check-scan compares the traced chains with the base's
+       chain file, check-spares requires every spare input on its cluster's
+       tie-low and no spare output read, and check-util and
+       check-scan-enable read stage databases that the ECO stage never
+       writes.
+     - high
+     - The ECO stage writes revision 2's chain file. check-spares,
+       check-scan and check-clock-trees read the change list, which holds a
+       taken spare to its new connections and counts a taken register as
+       timed and chained. check-util and the stages of check-scan-enable
+       read the base, and every check of the final database runs on
+       revision 2.
+     - own checks on revision 2 in ``make signoff``, ``make check-cases``,
+       ``make eco-cases``
+   * - E2
+     - The fabric-to-core clear link has no hold budget. The request and the
+       edge register are spare flops behind spare gates on different trees,
+       left out of the balance, and metal alone adds no delay cell. If the
+       edge register's clock lags by more than clock-to-output plus wire less
+       50 ps, it catches the request at the same edge and the flag is never
+       cleared.
+     - medium
+     - Arrivals and slacks of every new link are read from the base with the
+       change list applied in memory (eco/arrivals.tcl), and the clusters are
+       chosen on them. The request's cluster is clocked later than the edge
+       register's, and links short of hold take spare buffers and inverter
+       pairs.
+     - hold at both corners on revision 2, the bench's W1C checks
+   * - E3
+     - Vectors changed by the patch never reach the bench, which reads
+       tests/cases/ from the checkout's root, design.json already holds the
+       twelve runs that sign-off allows, and the bench's vector-format
+       marker is the old ID's literal.
+     - low
+     - Revision 2 changes no vector and adds no run. The patch changes the
+       expected ID and checks SATURATED inside the existing runs through the
+       bench's own reads and writes, the marker unchanged.
+     - bench on revision 2's RTL and netlists, mutants

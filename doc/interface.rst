@@ -255,6 +255,10 @@ Bits 1:0 are ignored. Write strobes are honoured per byte. Responses are OKAY
 (00), SLVERR (10) for a refused write, and DECERR (11) for an address that no
 register occupies, whose read data is 0.
 
+The map below is that of revision 2 (release 1.3). Revision 1 (releases 1.0 to
+1.2) differs in two places: ID reads 0x41524631, and STATUS bit 11 is not
+implemented and reads 0. Software tells the revisions apart by ID.
+
 .. list-table:: Register map
    :header-rows: 1
 
@@ -266,8 +270,8 @@ register occupies, whose read data is 0.
    * - 0x000
      - ID
      - RO
-     - 0x41524631
-     - block identifier
+     - 0x41524632
+     - block identifier and revision (revision 1: 0x41524631)
    * - 0x004
      - CTRL
      - RW
@@ -278,7 +282,8 @@ register occupies, whose read data is 0.
      - RO, W1C
      - 0x0
      - bit 0 TABLE_OPEN (RO), bit 1 BYPASS (RO), bit 2 SYNCED (RO), bit 8
-       FRAMING (W1C), bit 9 LAGGING (W1C), bit 10 MASK_LOST (W1C)
+       FRAMING (W1C), bit 9 LAGGING (W1C), bit 10 MASK_LOST (W1C), bit 11
+       SATURATED (W1C, revision 2)
    * - 0x00C
      - FRAMING_COUNT
      - RO
@@ -316,8 +321,12 @@ STATUS fields:
 - FRAMING is set by every framing error. LAGGING is set when the lag reaches 2
   ticks and MASK_LOST when it reaches 16 (specification, section Blanking).
   Each is cleared by writing 1 to it.
+- SATURATED is set by every beat of the cleaned stream whose bit 63 is set, at
+  the rising edge of ``clk_core`` at which ``out_valid`` and ``out_ready`` are
+  both high. It is cleared by writing 1 to it. A fabric reset alone leaves it
+  as it was. Revision 1 has no SATURATED, and bit 11 reads 0 there.
 
-The core-side fields (STATUS bits 1, 2 and 8 to 10, FRAMING_COUNT, LAG and TICK)
+The core-side fields (STATUS bits 1, 2 and 8 to 11, FRAMING_COUNT, LAG and TICK)
 read as their reset values while the core is in reset.
 
 Write rules:
@@ -360,6 +369,12 @@ Ordering and collisions
      - the strobe applies from the following tick
    * - STATUS W1C write in the same cycle as a new event on that bit
      - the event wins, and the bit stays set
+   * - STATUS write of 1 to bit 11 against a saturated beat
+     - the write clears SATURATED at the ``clk_core`` rising edge one
+       ``clk_core`` period after the ``clk_fabric`` edge at which
+       ``s_axi_bvalid`` rises. A saturated beat handed over at that edge or
+       later leaves SATURATED set. One handed over at an earlier edge is
+       cleared by the write
    * - rst_core_n alone, during AXI traffic
      - AXI unaffected. Core-side fields read as reset values while the core is
        in reset

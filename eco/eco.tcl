@@ -161,6 +161,66 @@ dict for {pin net} $connected_before {
     }
 }
 
+# the base's scan chains with each spare flop whose scan input the list joins placed after the flop
+# that drives it, and the flop after it taking its scan input from the spare
+source flow/lib/scan.tcl
+package require json
+set stream [open [file dirname $base_odb]/scan_chains.json]
+set chain_record [json::json2dict [read $stream]]
+close $stream
+set chains {}
+set chain_of {}
+foreach chain [dict get $chain_record chains] {
+    set index [dict get $chain index]
+    set members [lmap name [dict get $chain flops] { $block findInst $name }]
+    if {"NULL" in $members} { error "eco: chain $index names a flop that the database lacks" }
+    dict set chains $index [list [dict get $chain clock] $members]
+    foreach inst $members { dict set chain_of [$inst getName] $index }
+}
+set stitched {}
+foreach command $commands {
+    lassign $command where verb first second
+    if {$verb eq "connect" && [string match */SCD $first]} {
+        dict set stitched [[[find_pin $first $where] getInst] getName] $where
+    }
+}
+set pending [dict keys $stitched]
+while {[llength $pending]} {
+    set left {}
+    foreach name $pending {
+        set spare [$block findInst $name]
+        set driver ""
+        foreach iterm [[[$spare findITerm SCD] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![dict exists $chain_of [$driver getName]]} {
+            lappend left $name
+            continue
+        }
+        set index [dict get $chain_of [$driver getName]]
+        lassign [dict get $chains $index] clock members
+        set position [expr {[lsearch -exact $members $driver] + 1}]
+        set members [linsert $members $position $spare]
+        dict set chains $index [list $clock $members]
+        dict set chain_of $name $index
+        if {$position + 1 < [llength $members]} {
+            set next [lindex $members [expr {$position + 1}]]
+            set next_pin [$next getName]/SCD
+            if {![dict exists $moved_pins $next_pin] && ![dict exists $stitched [$next getName]]} {
+                error "eco: [dict get $stitched $name]: $next_pin still follows [$driver getName] in chain $index"
+            }
+        }
+    }
+    if {[llength $left] == [llength $pending]} {
+        error "eco: [dict get $stitched [lindex $left 0]]: [lindex $left 0]/SCD is driven by no flop of a chain"
+    }
+    set pending $left
+}
+set chain_list {}
+foreach index [lsort -integer [dict keys $chains]] {
+    lappend chain_list [list $index {*}[dict get $chains $index]]
+}
+
 # ECO_CHECK_ONLY=1 ends here, after the fanout check on the edited nets and before any wire or file is changed
 if {[info exists ::env(ECO_CHECK_ONLY)] && $::env(ECO_CHECK_ONLY) eq "1"} {
     puts "eco: change list valid"
@@ -243,6 +303,7 @@ if {[llength $differences]} {
 write_db $results/final.odb
 write_def $results/final.def
 write_verilog $results/final.v
+write_chain_file $results/scan_chains.json $chain_list scan_en test_mode
 set stream [open $results/rerouted_nets.txt w]
 puts $stream [join [lsort [dict keys $touched]] "\n"]
 close $stream
@@ -255,6 +316,7 @@ report_to $reports/eco.txt {
     puts "load_pins_moved [dict size $moved_pins]"
     puts "spare_diodes $diodes"
     puts "nets_rerouted [dict size $touched]"
+    puts "spare_flops_stitched [dict size $stitched]"
     puts "instances_changed 0"
     puts "router_violations $violations"
     puts "antenna_violations 0"

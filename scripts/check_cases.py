@@ -14,7 +14,8 @@ Case = namedtuple("Case", "name script base edit arguments reason")
 FUNC_SDC = "constraints/arf_func.sdc"
 SHIFT_SDC = "constraints/arf_shift.sdc"
 
-# the base is the database that a case starts from, or "missing" for a path that does not exist
+# the base is the database that a case starts from, or "missing" for a path that does not exist; {folder} in an
+# argument stands for the case's own folder, where an edit can leave a file for the check
 CASES = (
     Case("scan_missing_database", "check_scan.py", "missing", None, (), "not found"),
     Case("scan_enable_low", "check_scan.py", "tree", "tests/scan/scan_enable_low.tcl", (),
@@ -22,6 +23,8 @@ CASES = (
     Case("scan_mixed_clock", "check_scan.py", "tree", "tests/scan/mixed_clock.tcl", (),
          "clocked by clk_core and clk_fabric"),
     Case("scan_skipped_flop", "check_scan.py", "tree", "tests/scan/skipped_flop.tcl", (), "the chain file says"),
+    Case("scan_spare_unlisted", "check_scan.py", "tree", "tests/netlist/spare_flop_stitched.tcl",
+         ("--changes", "{folder}/changes.txt"), "is in no chain of the chain file"),
     Case("scan_enable_slew_limit", "check_scan_enable.py", "tree", None,
          ("--sdc", "tests/netlist/scan_enable_slew_limit.sdc"), "pins over a limit"),
     Case("scan_enable_spef_missing", "check_scan_enable.py", "tree", None,
@@ -42,6 +45,9 @@ CASES = (
          ("--sdc", f"func={FUNC_SDC}", "--sdc", f"shift={SHIFT_SDC}"), "differ by more than 150 ps"),
     Case("clock_trees_slew_limit", "check_clock_trees.py", "tree", None,
          ("--sdc", "func=tests/netlist/clock_slew_limit.sdc", "--sdc", f"shift={SHIFT_SDC}"), "clock pins over"),
+    Case("clock_trees_spare_held", "check_clock_trees.py", "tree", None,
+         ("--sdc", f"func={FUNC_SDC}", "--sdc", f"shift={SHIFT_SDC}", "--changes", "tests/netlist/spare_flop_held.txt"),
+         "spare_c10_flop_0/CLK held at 0"),
     Case("clock_trees_spef_missing", "check_clock_trees.py", "tree", None,
          ("--sdc", f"func={FUNC_SDC}", "--sdc", f"shift={SHIFT_SDC}", "--spef", "slow=build/checks/no_such.spef",
           "--require-extracted"), "extracted parasitics required"),
@@ -57,6 +63,8 @@ CASES = (
     Case("spares_moved", "check_spares.py", "tree", "tests/netlist/spare_moved.tcl", (), "spare_c07_inv_0 moved from"),
     Case("spares_supply_open", "check_spares.py", "tree", "tests/netlist/spare_supply_open.tcl", (),
          "spare_c09_tielo_0/VDD has no power connection"),
+    Case("spares_changes_unmade", "check_spares.py", "tree", None,
+         ("--changes", "tests/netlist/spare_changes_unmade.txt"), "the change list joins it to eco_case_select"),
 )
 
 
@@ -86,7 +94,8 @@ def run_case(case, args):
         openroad(ROOT / "scripts" / "check_case.tcl", folder / "edit.log", 900, 1,
                  CASE_ODB=source.resolve(), CASE_EDIT=ROOT / case.edit, CASE_OUT=database)
         require(database, "edited database")
-    command = [sys.executable, ROOT / "scripts" / case.script, "--out", folder / "check", *case.arguments]
+    arguments = [argument.replace("{folder}", str(folder)) for argument in case.arguments]
+    command = [sys.executable, ROOT / "scripts" / case.script, "--out", folder / "check", *arguments]
     if case.script == "check_scan.py":
         command += ["--chains", args.chains]
     if case.script == "check_spares.py" and "--record" not in case.arguments:

@@ -7,6 +7,7 @@ import shlex
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+from check_spares import read_changes
 from check_tools import ROOT, CheckFailed, guarded, openroad, report, require, require_extracted
 
 NAME = "check-clock-trees"
@@ -24,6 +25,8 @@ def arguments():
                         help="parasitics of the database at each corner; else an estimate")
     parser.add_argument("--require-extracted", action="store_true",
                         help="fail rather than estimate when the parasitics are missing or older than the database")
+    parser.add_argument("--changes", type=Path,
+                        help="change list of a metal-only ECO; the spare registers that it takes are timed")
     parser.add_argument("--views", type=Path, default=ROOT / "build" / "flow" / "arf" / "views")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "checks" / "clock_trees")
     parser.add_argument("--threads", type=int, default=4)
@@ -59,7 +62,7 @@ def spef_files(args):
     return files
 
 
-def session(args, odb, mode, sdc, corner):
+def session(args, odb, mode, sdc, corner, taken):
     out = (args.out / f"{mode}_{corner}").resolve()
     out.mkdir(parents=True, exist_ok=True)
     (out / "clock_slew.tsv").unlink(missing_ok=True)
@@ -67,7 +70,7 @@ def session(args, odb, mode, sdc, corner):
     text = openroad(ROOT / "scripts" / "check_clock_trees.tcl", log, args.timeout, max(1, args.threads // 2),
                     CHECK_ODB=odb.resolve(), CHECK_SDC=sdc.resolve(), CHECK_CORNER=corner,
                     CHECK_SPEF=spef_files(args).get(corner, ""), CHECK_REQUIRE_SPEF=int(args.require_extracted),
-                    CHECK_OUT=out,
+                    CHECK_OUT=out, CHECK_TAKEN_SPARES=" ".join(sorted(taken)),
                     VIEWS_DIR=args.views.resolve())
     result = {"mode": mode, "corner": corner, "log": log, "insertion": {}, "network": {}}
     for match in re.finditer(r"^clock_network (\S+) tree_pins (\d+) sinks (\d+) largest_fanout (\d+)", text, re.M):
@@ -83,7 +86,9 @@ def session(args, odb, mode, sdc, corner):
         return result
     if "clock_trees measured" not in text:
         raise CheckFailed(f"{mode} {corner}: the measurement did not finish, see {log}")
-    result["missing"] = len(re.findall(r"^no_arrival ", text, re.M))
+    result["missing"] = re.findall(r"^no_arrival \S+ (\S+) constant (\S+)", text, re.M)
+    result["taken"] = [(pin, float(arrival)) for pin, arrival in
+                       re.findall(r"^taken_spare \S+ (\S+) arrival (\S+)", text, re.M)]
     pattern = r"^insertion (\S+) clock \S+ sinks (\d+) min (\S+) mean (\S+) max (\S+) other_loads \d+ first (\S+) last (\S+)"
     for match in re.finditer(pattern, text, re.M):
         port, sinks, low, mean, high, first, last = match.groups()
@@ -113,8 +118,9 @@ def check():
     main_mode = next(iter(modes))
     limits = {mode: clock_path_slew_limits(sdc) for mode, sdc in modes.items()}
     runs = [(mode, corner) for mode in modes for corner in CORNERS if mode == main_mode or limits[mode]]
+    taken = read_changes(args.changes).taken if args.changes else set()
     with ThreadPoolExecutor(max_workers=2) as pool:
-        results = list(pool.map(lambda run: session(args, odb, run[0], modes[run[0]], run[1]), runs))
+        results = list(pool.map(lambda run: session(args, odb, run[0], modes[run[0]], run[1], taken), runs))
 
     notes = sorted({f"parasitics {result['parasitics']}" for result in results})
     unbuilt = [result for result in results if result["tree"] != "built"]
@@ -128,10 +134,15 @@ def check():
     by_run = {(result["mode"], result["corner"]): result for result in results}
     for result in results:
         if result["missing"]:
-            problems.append(f"{result['mode']} {result['corner']}: {result['missing']} clock pins without a "
-                            f"propagated arrival")
+            pin, constant = result["missing"][0]
+            held = f" held at {constant}" if constant in ("0", "1") else ""
+            problems.append(f"{result['mode']} {result['corner']}: {len(result['missing'])} clock pins without a "
+                            f"propagated arrival, first {pin}{held}")
         if result["mode"] != main_mode:
             continue
+        if args.changes:
+            arrivals = " ".join(f"{pin} {arrival:.3f}" for pin, arrival in result["taken"]) or "none"
+            print(f"{NAME}: {result['corner']:4} taken spare registers timed: {arrivals} ns")
         for port in CLOCKS:
             if port not in result["insertion"]:
                 problems.append(f"{result['corner']}: no insertion measured for {port}")

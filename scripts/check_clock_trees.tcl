@@ -21,6 +21,9 @@ proc clock_arrival {pin clock} {
     return $worst
 }
 
+set taken [expr {[info exists ::env(CHECK_TAKEN_SPARES)] ? $::env(CHECK_TAKEN_SPARES) : ""}]
+set visited {}
+
 sta::find_timing_cmd 1
 set slews [open $::env(CHECK_OUT)/clock_slew.tsv w]
 dict for {port network} $networks {
@@ -35,16 +38,20 @@ dict for {port network} $networks {
     set arrivals {}
     set other 0
     foreach pin $sinks {
-        # spare flops sit behind a clock gate that is held off, so they take no part in skew
-        if {![get_property $pin is_register_clock] || [string match spare_* [get_full_name $pin]]} {
+        # spare flops sit behind a clock gate that is held off, so they take no part in skew until an ECO
+        # takes them
+        set instance [get_full_name [get_cells -of_objects $pin]]
+        if {![get_property $pin is_register_clock] || ([string match spare_* $instance] && $instance ni $taken)} {
             incr other
             continue
         }
+        dict set visited [get_full_name $pin] 1
         set arrival [clock_arrival $pin $clock_name]
         if {$arrival eq ""} {
-            puts "no_arrival $port [get_full_name $pin]"
+            puts "no_arrival $port [get_full_name $pin] constant [sta::pin_sim_logic_value $pin]"
             continue
         }
+        if {$instance in $taken} { puts [format "taken_spare %s %s arrival %.4f" $port [get_full_name $pin] $arrival] }
         lappend arrivals [list $arrival [get_full_name $pin]]
     }
     if {[llength $arrivals]} {
@@ -66,4 +73,15 @@ dict for {port network} $networks {
     }
 }
 close $slews
+
+# taken registers that neither tree reaches
+foreach name $taken {
+    set cell [get_cells -quiet $name]
+    if {![llength $cell]} continue
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin is_register_clock] && ![dict exists $visited [get_full_name $pin]]} {
+            puts "no_arrival none [get_full_name $pin] constant [sta::pin_sim_logic_value $pin]"
+        }
+    }
+}
 puts "clock_trees measured"

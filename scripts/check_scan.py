@@ -6,6 +6,7 @@ import json
 import re
 from pathlib import Path
 
+from check_spares import read_changes
 from check_tools import (ROOT, CheckFailed, cell_models, guarded, netlist_sources, openroad, report, require, run,
                          verilator_binary)
 
@@ -18,6 +19,7 @@ def arguments():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--odb", type=Path, required=True)
     parser.add_argument("--chains", type=Path, required=True, help="scan_chains.json written by the flow")
+    parser.add_argument("--changes", type=Path, help="change list of a metal-only ECO applied to the database")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "checks" / "scan")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
@@ -56,10 +58,36 @@ def compare_with_flow(traced, described):
     return problems
 
 
+def compare_spares(traced, described, taken):
+    """Spare flops that the change list takes, each on a chain of its own clock in the place that the chain file
+    gives, and the others on none; the position itself is held by the comparison of whole chains."""
+    problems = []
+    in_database = {flop: chain["index"] for chain in traced["chains"] for flop in chain["flops"]}
+    in_file = {flop: chain for chain in described["chains"] for flop in chain["flops"]}
+    for spare in traced["spares"]:
+        name, clock = spare["name"], spare["clock"]
+        if name not in taken:
+            if name in in_database:
+                problems.append(f"{name} is in chain {in_database[name]}, but the change list does not take it")
+            elif name in in_file:
+                problems.append(f"{name} is in chain {in_file[name]['index']} of the chain file, but the change "
+                                f"list does not take it")
+            continue
+        if name not in in_file:
+            problems.append(f"taken spare flop {name} is in no chain of the chain file")
+        elif in_file[name]["clock"] != clock:
+            problems.append(f"taken spare flop {name} is clocked by {clock}, but the chain file puts it in chain "
+                            f"{in_file[name]['index']} of {in_file[name]['clock']}")
+        if name not in in_database:
+            problems.append(f"taken spare flop {name} is on no chain in the database")
+    return problems
+
+
 def check():
     args = arguments()
     odb = require(args.odb, "database")
     described = json.loads(require(args.chains, "chain file").read_text())
+    changes = read_changes(args.changes) if args.changes else None
     out = args.out.resolve()
     out.mkdir(parents=True, exist_ok=True)
     for stale in ("traced_chains.json", "arf.v"):
@@ -70,6 +98,9 @@ def check():
              CHECK_ODB=odb.resolve(), CHECK_OUT=out)
     traced = json.loads(require(out / "traced_chains.json", "traced chains").read_text())
     problems = compare_with_flow(traced, described)
+    taken = changes.taken & {spare["name"] for spare in traced["spares"]} if changes else set()
+    if changes:
+        problems += compare_spares(traced, described, taken)
     chains = {chain["index"]: chain for chain in traced["chains"] if not chain["problem"]}
     if len(chains) != 8:
         problems.append(f"{len(chains)} whole chains in the database, 8 expected")
@@ -103,6 +134,8 @@ def check():
     exact = sum(measured.get(index) == chain["length"] for index, chain in chains.items())
     figure = (f"{len(chains)} chains, {sum(lengths)} flops, lengths {min(lengths)} to {max(lengths)}, "
               f"pattern out after exactly the length on {exact} of {len(chains)}")
+    if changes:
+        figure += f", {len(taken)} spare flops taken by {changes.path.name}"
     if problems:
         return report(NAME, False, figure + ": " + "; ".join(problems))
     return report(NAME, True, figure + ", no chain mixes clk_core and clk_fabric")

@@ -120,14 +120,20 @@ foreach chain $chains {
     foreach flop [lindex $chain 6] { dict set chained $flop 1 }
 }
 set unchained {}
+set spares {}
 foreach inst [$block getInsts] {
-    # spare flops join no chain until an ECO puts them to use
-    if {[string match spare_* [$inst getName]]} continue
-    if {[is_scan_flop $inst] && ![dict exists $chained $inst]} { lappend unchained [$inst getName] }
+    if {![is_scan_flop $inst]} continue
+    # spare flops join no chain until an ECO puts them to use, and are listed apart with their clock
+    if {[string match spare_* [$inst getName]]} {
+        lappend spares "\{\"name\": [json_string [$inst getName]], \"clock\": [json_string [clock_port [$inst findITerm CLK]]]\}"
+        continue
+    }
+    if {![dict exists $chained $inst]} { lappend unchained [$inst getName] }
 }
 
 set stream [open $out/traced_chains.json w]
 puts $stream "\{\"unchained\": \[[join [lmap name $unchained { json_string $name }] ", "]\],"
+puts $stream " \"spares\": \[[join $spares ", "]\],"
 puts $stream " \"chains\": \["
 set entries {}
 foreach chain [lsort -integer -index 0 $chains] {

@@ -6,7 +6,7 @@ import argparse
 import json
 import math
 import re
-from collections import Counter, defaultdict
+from collections import Counter, defaultdict, namedtuple
 from pathlib import Path
 
 import numpy
@@ -34,6 +34,7 @@ def arguments():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--odb", type=Path, required=True)
     parser.add_argument("--record", type=Path, required=True, help="spares.json written by the flow")
+    parser.add_argument("--changes", type=Path, help="change list of a metal-only ECO applied to the database")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "checks" / "spares")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
@@ -56,6 +57,37 @@ def read_record(path):
     if not clusters:
         raise CheckFailed(f"no clusters in the spare record {path}")
     return radius, clusters
+
+
+Changes = namedtuple("Changes", "path nets joined moved taken")
+
+
+def read_changes(path):
+    """A change list in the ECO stage's grammar: new nets, spare pins joined to a net, load pins moved onto a
+    new net, and the spare instances that it takes."""
+    nets = set()
+    joined = {}
+    moved = {}
+    for number, line in enumerate(require(path, "change list").read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if (words[0], len(words)) not in (("net", 2), ("connect", 3), ("move", 3)):
+            raise CheckFailed(f"{path} line {number} is no command: {line.strip()}")
+        if words[0] == "net":
+            nets.add(words[1])
+            continue
+        instance, _, pin = words[1].rpartition("/")
+        if not instance or not pin:
+            raise CheckFailed(f"{path} line {number}: {words[1]} names no pin")
+        if (instance, pin) in joined or (instance, pin) in moved:
+            raise CheckFailed(f"{path} line {number}: {words[1]} is changed twice")
+        if words[0] == "connect" and not instance.startswith("spare_"):
+            raise CheckFailed(f"{path} line {number}: {instance} is no spare cell")
+        (joined if words[0] == "connect" else moved)[(instance, pin)] = words[2]
+    if not nets and not joined and not moved:
+        raise CheckFailed(f"{path} holds no change")
+    return Changes(Path(path), nets, joined, moved, {instance for instance, _ in joined})
 
 
 def read_facts(path):
@@ -217,10 +249,14 @@ def format_counts(counts):
     return " ".join(f"{count} {master}" for master, count in sorted(counts.items())) or "nothing"
 
 
-def check_connections(design, clusters, reset_roots, problems):
-    """Inputs tied within the cluster or on the listed networks, and outputs read by no other cell."""
+def check_connections(design, clusters, reset_roots, changes, problems):
+    """Inputs tied within the cluster or on the listed networks, and outputs read by no other cell; pins that
+    the change list joins, on its nets."""
     low_master, low_pin = design.tie_low
+    joined = changes.joined if changes else {}
+    named_nets = changes.nets | set(joined.values()) | set(changes.moved.values()) if changes else set()
     diodes = 0
+    repair_diodes = []
     for name, spare in sorted(design.spares.items()):
         cluster, function = cluster_of(name)
         if cluster not in clusters:
@@ -229,6 +265,19 @@ def check_connections(design, clusters, reset_roots, problems):
             if kind in ("POWER", "GROUND"):
                 if net is None or net_kind != kind:
                     problems.add("supply", f"{name}/{pin} has no {kind.lower()} connection")
+                continue
+            if (name, pin) in joined:
+                wanted = joined[(name, pin)]
+                if net != wanted:
+                    problems.add("changes", f"{name}/{pin} is on {net or 'no net'}, the change list joins it to "
+                                            f"{wanted}")
+                elif direction == "INPUT" and not design.driven(net):
+                    problems.add("floating", f"{name}/{pin} is floating")
+                continue
+            # the ECO stage's antenna repair joins free spare diodes to the nets that it reroutes, outside the
+            # change list
+            if function == "diode" and net in named_nets:
+                repair_diodes.append(f"{name}/{pin}")
                 continue
             if direction == "INPUT":
                 if net is None or not design.driven(net):
@@ -274,13 +323,25 @@ def check_connections(design, clusters, reset_roots, problems):
         if not match:
             continue
         strangers = [f"{inst}/{pin}" for inst, pin, master in entry["drivers"] + entry["loads"]
-                     if cluster_of(inst)[0] != match.group(1) and master != design.antenna]
+                     if cluster_of(inst)[0] != match.group(1) and master != design.antenna
+                     and (inst, pin) not in joined]
         strangers += [port for port, _ in entry["ports"]]
         if strangers:
             problems.add("stranger", f"{net} also connects {', '.join(strangers[:3])}")
         if match.group(2).startswith("low") and len(entry["loads"]) > design.tie_loads:
             problems.add("tie_loads", f"{net} ties {len(entry['loads'])} inputs, more than {design.tie_loads}")
-    return diodes
+
+    if changes:
+        for (name, pin), wanted in sorted(joined.items()):
+            if name not in design.spares:
+                problems.add("changes", f"the change list takes {name}, which the database lacks")
+            elif pin not in design.spares[name]["pins"]:
+                problems.add("changes", f"the change list names {name}/{pin}, which the cell lacks")
+        for (name, pin), wanted in sorted(changes.moved.items()):
+            loads = design.nets.get(wanted, {"loads": []})["loads"]
+            if not any((inst, load_pin) == (name, pin) for inst, load_pin, _ in loads):
+                problems.add("changes", f"{name}/{pin} is not on {wanted}, where the change list moves it")
+    return diodes, repair_diodes
 
 
 def check_places(design, clusters, problems):
@@ -319,12 +380,10 @@ def cluster_boxes(design):
     return boxes
 
 
-def check_cover(design, boxes, radius, problems):
-    """Manhattan distance from the middle of every site outside the macros to the nearest cluster box."""
-    if not boxes:
-        problems.add("cover", "no cluster to cover the core")
-        return None
-    box = numpy.array(list(boxes.values()))
+def site_distances(design, boxes, radius):
+    """Manhattan distance from the middle of every site outside the macros to the nearest box: the sites, those
+    beyond the radius, and the worst distance with its place."""
+    box = numpy.array(list(boxes))
     macros = numpy.array(design.macros).reshape(-1, 4)
     worst = (-1.0, 0.0, 0.0)
     sites = 0
@@ -345,6 +404,15 @@ def check_cover(design, boxes, radius, problems):
         index = int(distance.argmax())
         if distance[index] > worst[0]:
             worst = (float(distance[index]), float(xs[index]), middle)
+    return sites, far, worst
+
+
+def check_cover(design, boxes, radius, problems):
+    """Distance from every site to the nearest cluster box."""
+    if not boxes:
+        problems.add("cover", "no cluster to cover the core")
+        return None
+    sites, far, worst = site_distances(design, boxes.values(), radius)
     if not sites:
         problems.add("cover", "no standard-cell site found")
         return None
@@ -402,6 +470,7 @@ def check():
     args = arguments()
     odb = require(args.odb, "database")
     radius, clusters = read_record(args.record)
+    changes = read_changes(args.changes) if args.changes else None
     out = args.out.resolve()
     out.mkdir(parents=True, exist_ok=True)
     for stale in ("facts.tsv", "spares.tsv", "room.tsv", "cell_usage.tsv", "problems.txt"):
@@ -417,7 +486,7 @@ def check():
     reset_roots = {clock: counts.most_common(1)[0][0] for clock, counts in design.reset_roots.items()}
     problems = Problems()
     check_counts(design, clusters, problems)
-    diodes = check_connections(design, clusters, reset_roots, problems)
+    diodes, repair_diodes = check_connections(design, clusters, reset_roots, changes, problems)
     check_places(design, clusters, problems)
     boxes = cluster_boxes(design)
     cover = check_cover(design, boxes, radius, problems)
@@ -465,6 +534,20 @@ def check():
               f"reset {' '.join(str(fanouts[role]) for role in resets)} (limit {design.fanout_limit})")
     for clock, root in sorted(reset_roots.items()):
         print(f"{NAME}: {clock} reset network from {root[1]}")
+    if changes:
+        taken = Counter(cluster_of(name)[1] for name in changes.taken if name in design.spares)
+        free = Counter(cluster_of(name)[1] for name in design.spares if name not in changes.taken)
+        print(f"{NAME}: taken by {changes.path.name}: " +
+              ", ".join(f"{function} {count}" for function, count in sorted(taken.items())))
+        print(f"{NAME}: free: " + ", ".join(f"{function} {count}" for function, count in sorted(free.items())))
+        flops = [spare["box"] for name, spare in design.spares.items()
+                 if cluster_of(name)[1] == "flop" and name not in changes.taken]
+        if flops:
+            sites, far, worst = site_distances(design, flops, radius)
+            print(f"{NAME}: worst distance to a free spare flop {worst[0]:.1f} um at ({worst[1]:.1f}, {worst[2]:.1f}), "
+                  f"{far} of {sites} sites beyond {radius:.0f} um (not judged)")
+        else:
+            print(f"{NAME}: no free spare flop is left (not judged)")
     print(f"{NAME}: design cells by function: " +
           ", ".join(f"{function} {count}" for function, count in functions.most_common(TOP_FUNCTIONS)))
 
@@ -472,9 +555,14 @@ def check():
     figure = (f"{len(boxes)} of {len(clusters)} clusters, {len(design.spares)} cells, {spare_area:.1f} um2, "
               f"{percent:.2f}% of {cell_area:.0f} um2 of standard cells, worst cover distance {worst[0]:.1f} um "
               f"(radius {radius:.0f} um)")
+    if changes:
+        figure += f", {len(changes.taken)} taken by {changes.path.name}"
     notes = [f"cover measured at the middle of {cover['sites'] if cover else 0} sites outside the macros"]
     if diodes:
         notes.append(f"{diodes} router antenna diodes on spare outputs")
+    if repair_diodes:
+        notes.append(f"{len(repair_diodes)} free spare diodes joined to nets of the change list by antenna repair, "
+                     f"first {repair_diodes[0]}")
     (out / "problems.txt").write_text("".join(f"{line}\n" for line in problems.lines()))
     if problems:
         return report(NAME, False, f"{figure}: {problems.summary()}", notes)

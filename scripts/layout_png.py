@@ -24,6 +24,7 @@ STYLE = {
 
 # a layer number that the kit does not use
 SPARE_LAYER = 1000
+TAKEN_LAYER = 1001
 
 # usage bins of the congestion map, in percent, with their colours
 USAGE = [(50, 0xFFFFFF), (70, 0xB8D8F0), (85, 0x70B070), (100, 0xF0C040), (None, 0xD02020)]
@@ -56,6 +57,26 @@ def draw_gds(args):
         properties.source = f"{SPARE_LAYER}/0@{index + 1}"
         properties.frame_color = 0xE00000
         properties.fill_color = 0xE00000
+        properties.dither_pattern = 0
+        view.insert_layer(view.end_layers(), properties)
+    if args.taken:
+        # spare cells that a change list takes, as large blue boxes
+        cells = {cell["name"]: cell for cluster in clusters for cell in cluster["cells"]}
+        taken = sorted({word.split("/")[0] for line in pathlib.Path(args.taken).read_text().splitlines()
+                        for word in line.split()[1:2] if line.startswith("connect ")})
+        if not taken:
+            sys.exit(f"no spare cell is taken in {args.taken}")
+        layout = view.cellview(index).layout()
+        layer = layout.layer(TAKEN_LAYER, 0)
+        for name in taken:
+            if name not in cells:
+                sys.exit(f"{args.taken} takes {name}, which {args.spares} lacks")
+            x, y = cells[name]["x"], cells[name]["y"]
+            view.active_cellview().cell.shapes(layer).insert(db.DBox(x - 20, y - 20, x + 25, y + 24))
+        properties = lay.LayerPropertiesNode()
+        properties.source = f"{TAKEN_LAYER}/0@{index + 1}"
+        properties.frame_color = 0x0030E0
+        properties.fill_color = 0x0030E0
         properties.dither_pattern = 0
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
@@ -95,8 +116,11 @@ def main():
     parser.add_argument("--lef-dir", help="folder of the LEF views, for a DEF")
     parser.add_argument("--layer-properties", help="the kit's KLayout layer properties, for a GDS")
     parser.add_argument("--spares", help="the spare cell record, whose clusters are marked on a GDS")
+    parser.add_argument("--taken", help="a change list, whose spare cells are marked as well (needs --spares)")
     parser.add_argument("--width", type=int, default=1500)
     args = parser.parse_args()
+    if args.taken and not args.spares:
+        parser.error("--taken needs --spares")
 
     if args.layout_file.endswith(".csv"):
         draw_congestion(args)

@@ -43,6 +43,10 @@ CASES = (
          "a spare output drives only a new net, not s_axi_wdata[0]", "final.odb"),
     Case("supply_pin", "supply_pin.txt", "spare_c00_inv_1/VDD is neither a signal input nor an output", "final.odb"),
     Case("empty", "empty.txt", "holds no change", "final.odb"),
+    Case("scan_unchained", "scan_unchained.txt", "spare_c34_flop_0/SCD is driven by no flop of a chain", "final.odb"),
+    Case("scan_next_unmoved", "scan_next_unmoved.txt",
+         r"u_out_fmt.g_entry\[6\].beat_q\[14\]_reg/SCD still follows u_out_fmt.g_entry\[7\].beat_q\[14\]_reg in chain 5",
+         "final.odb"),
     Case("unrouted_base", "inverter_pair.txt", "holds no detailed routes", "11_global_route.odb"),
 )
 
