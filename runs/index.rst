@@ -238,3 +238,13 @@ clock tree they use ideal clocks and placement-estimated wires.
      - 0
      - 937,459
      - 57,630
+   * - rev2-dev
+     - ad4e7ac on release-1.2
+     - metal-only ECO of revision 2, views, own checks, sign-off (first list whole, second list recorded)
+     - +0.224
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 937,459
+     - 57,630

@@ -27,3 +27,17 @@ arf_eco,setup_slack_ns,0.219781
 arf_eco,synth_cells,41310
 arf_eco,timed_endpoints,32796
 arf_eco,wire_length_um,3.46536e+06
+arf_rev2,bench_burst_samples_per_cycle,1
+arf_rev2,cell_area_um2,937459
+arf_rev2,core_area_um2,3.3471e+06
+arf_rev2,die_area_um2,3.50782e+06
+arf_rev2,excepted_endpoints,858
+arf_rev2,exceptions,8
+arf_rev2,hold_slack_ns,0.050465
+arf_rev2,max_delays_ns,8.138
+arf_rev2,period_ns,8.138
+arf_rev2,power_mw,42.7351
+arf_rev2,setup_slack_ns,0.224744
+arf_rev2,synth_cells,41327
+arf_rev2,timed_endpoints,32810
+arf_rev2,wire_length_um,3.46906e+06
