@@ -4,7 +4,16 @@ Cottonwood-ARF integration notes
 ``arf`` is delivered as a hard macro for the chip's top level. These notes give
 what the top needs to place, power, clock and time it and cannot read from the
 views. Every figure names the run in runs/ that produced it, and the views in
-build/handoff come from the same run (release-1.2).
+build/rev2/handoff come from the same run (release-1.3).
+
+Release 1.3 is revision 2 of the block, made from release 1.2 in metal alone.
+Software tells the revisions apart by ID, which reads 0x41524632 in revision 2
+and 0x41524631 in revision 1 (releases 1.0 to 1.2). Revision 2 adds STATUS bit
+11, SATURATED (W1C), set by every beat of the cleaned stream with bit 63 set
+(interface specification, section Registers). Outline, pins, pin order, macro
+places and supply straps are release 1.2's, and so release 1.0's, so the
+abstract of release 1.3 drops in for theirs. ``make signoff`` also writes the
+base's views to build/handoff.
 
 
 Hand-off views
@@ -65,7 +74,7 @@ north edge, and the block balances the fabric tree to the core tree. The top
 must deliver the two clocks to the pins with the same insertion delay, within
 its own share of the skew. The block's own insertion delay from the pins to its
 registers, as a mean over the registers of each tree, is given below (run
-release-1.2, sign-off clocks).
+release-1.3, revision 2, sign-off clocks).
 
 .. list-table::
    :header-rows: 1
@@ -133,11 +142,12 @@ Test
        ``clk_core``, 6 and 7 on ``clk_fabric``
 
 In the shift mode the resets must be held inactive. The chains hold
-7,190 flops (run release-1.2, check-scan).
+7,193 flops, three of them spare flops that revision 2 stitched in metal (run
+release-1.3, check-scan).
 
 ``scan_en`` reaches 8,126 scan flop and clock gate pins through a planned tree of
 1,372 buffers in at most 11 levels. A change on the pin reaches the last of them
-3.525 ns later at the slow corner and 1.740 ns later at the fast corner (run release-1.2,
+3.526 ns later at the slow corner and 1.740 ns later at the fast corner (run release-1.3,
 check-scan-enable). The test controller must allow 4.5 ns between a change on
 ``scan_en`` and the next active edge of either clock, which is the slow-corner
 figure with a margin of about 25%. ``test_mode`` reaches its three loads within
@@ -166,7 +176,10 @@ enable to an enable net, or to the cluster's tie-high, and needs no new buffer.
 A rerouted net that breaks the antenna rule takes a spare diode of the nearest
 cluster. The ECO stage in eco/ reads a list of such connections, reroutes only
 the nets that it touches, and fails rather than add, move or resize any cell
-(run eco-rehearsal rehearses it on this release).
+(run eco-rehearsal rehearses it on release 1.2). Revision 2 took 24 of the
+spares in clusters c34 and c13 (specification, section Revision 2), and every
+site still lies within 186 um of a cluster and 191 um of a free spare flop (run
+release-1.3, check-spares).
 
 
 Supplies
@@ -183,7 +196,7 @@ At the workload the block draws 42.7 mW at the typical corner, about
 36 mA from 1.2 V, of which 12.9 mW in its clock trees. The block keeps half of
 the 3% static drop limit, 18 mV, for its own grid, and leaves the other half to
 the chip's grid and package. With the straps held at the supply, its grid
-drops 1.8 mV (0.15%) at that power (run release-1.2, sign-off power and ir).
+drops 1.8 mV (0.15%) at that power (run release-1.3, revision 2, sign-off power and ir).
 
 
 Physical

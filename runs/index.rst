@@ -248,3 +248,13 @@ clock tree they use ideal clocks and placement-estimated wires.
      - 0
      - 937,459
      - 57,630
+   * - release-1.3
+     - 0dc02e9
+     - base rebuilt with GDS and views, revision 2 by metal-only ECO with views, whole sign-off runs of both, release runs, own checks
+     - +0.225
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 937,459
+     - 57,630

@@ -10,67 +10,83 @@ nearest full window. The block is hardened flat in IHP SG13G2 at 122.88 MHz
 with eight kit SRAMs, and it carries the stimulation controller's 128-bit
 pattern bus through three register stages.
 
-<img src="runs/arf-small.png" width="420" alt="routed arf">
+<img src="runs/arf-small.png" width="420" alt="routed arf, revision 2, spare clusters in red and the taken spares in blue">
 
-Release 1.2 makes the block ready for a change in metal alone, on release
-1.0's outline, pins and macro places. It carries 79 clusters of spare cells
-within 200 um of every site, a planned `scan_en` tree that settles in 3.525 ns
-at the slow corner, and a scripted metal-only ECO stage, rehearsed on the
-release database. `signoff run --release` gives SIGNOFF PASS with 31 checks
-passed on the release database, with the lock compared, and every check of the
-project's own passes. Of the release's own targets, the core tree's skew
-(0.30 ns) is missed, at 0.587 ns. The figures below come from the release run
-release-1.2 (runs/release-1.2.rst), whose database one `make signoff` built at
-commit 913f691 from a clean checkout into an empty build folder.
+Release 1.3 is revision 2 of the block, made from release 1.2 in metal
+alone. It adds STATUS bit 11, SATURATED, which shows that the cleaned stream
+handed over a clipped sample since software last cleared it, and reads
+0x41524632 at ID. Every cell, place and lower layer of release 1.2 is kept, and
+the change takes 24 of the spare cells: three registers, their logic, the read
+word's bits and their clock gates, stitched into the scan chains in metal. The
+figures below come from the release run release-1.3 (runs/release-1.3.rst),
+one `make signoff` at commit 0dc02e9 from a clean checkout into an empty build
+folder. It rebuilt release 1.2 exactly and signed it off, then made revision
+2 on it and ran its sign-off. For the base, `signoff run --release` gives SIGNOFF PASS
+with 31 checks passed. For revision 2 the whole run passes 29 checks and leaves
+one open, the command's count of two reused tie-high cells as added cells, a
+fault of the command listed in signoff/pending. Every own check passes on both.
 
-| target | specification | measured | source |
+| target | specification | measured on revision 2 | source |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 250 ps | 8.138 ns | setup slack +0.220 ns, extracted | release-1.2, slack |
-| fabric clock | 16.276 ns | met, extracted | release-1.2, slack |
-| hold, slow and fast corners, 50 ps | no violation | +0.205 ns slow, +0.050 ns fast | release-1.2, slack |
-| scan shift at 25 MHz | timed | setup +2.09 ns | release-1.2, slack |
-| moment update in one cycle | slack reported on its own | +2.843 ns, slow corner | release-1.2, check-loop |
-| throughput inside a burst | at least 1.0 sample a cycle | 1.0 | release-1.2, bench (test=workload) |
-| cleaned stream bit-exact with the model | every beat, across blanking edges | 12 of 12 runs on RTL, synthesized and final netlists | release-1.2, bench and gatesim |
-| final netlist against the RTL | equal | proved for all 7,208 registers and 236 outputs | release-1.2, rtl |
-| stimulus bus, port to port | 3 cycles, equal for every bit | 3 cycles on all 129 bits, pins at equal x | release-1.2, check-stim |
-| clock trees | within 150 ps of each other | 56 ps at slow, 35 ps at fast | release-1.2, check-clock-trees |
-| clock slew at the typical corner | 150 ps | 129 ps | release-1.2, clocks |
-| outline | 3:2, 54% utilization, release 1.0's | 2,293.85 x 1,529.23 um, 54.12% at the floorplan, 60.5% routed; pins, pin order and outline unchanged | release-1.2, check-util, placement and frozen |
-| die area | at most 3,513,000 um2 | 3,507,817 um2 | release-1.2, goals |
-| static IR drop | 3% per rail | 0.15% (1.8 mV) at 42.7 mW of workload power | release-1.2, ir and power |
-| layers | signals Metal1 to Metal5, nothing on TopMetal2 | 3.47 m of signal wire on Metal2 to Metal5 | release-1.2, routing |
-| DRC, LVS | clean | clean | release-1.2, drc and lvs |
-| full scan | every flop | 7,190 flops on 8 chains, shift simulated; the 158 spare flops are in no chain | release-1.2, check-scan |
-| coverage | 90% of lines and branches | 99.7% of lines, 98.4% of branches | release-1.2, coverage |
-| spare cells | every site within 200 um of a cluster, 1.5% to 4% of the cell area | 79 clusters, 2,370 cells, 30,674 um2 (3.27%), worst site 186 um away | release-1.2, check-spares |
-| scan enable tree | at most 12 levels, nothing added after it | 11 levels, 1,372 buffers, nothing added; settles in 3.525 ns slow, 1.740 ns fast | release-1.2, check-scan-enable |
-| metal-only ECO | base layers, pins and outline unchanged | rehearsal: 0 cells added, moved or resized, 27 nets rerouted, sign-off passes | eco-rehearsal, frozen |
+| core clock, slow corner, 5% OCV, 250 ps | 8.138 ns | setup slack +0.225 ns, extracted | release-1.3, slack |
+| fabric clock | 16.276 ns | met, extracted | release-1.3, slack |
+| hold, slow and fast corners, 50 ps | no violation | +0.205 ns slow, +0.050 ns fast | release-1.3, slack |
+| scan shift at 25 MHz | timed | setup +1.349 ns, hold +0.050 ns | release-1.3, slack |
+| moment update in one cycle | slack reported on its own | +2.843 ns, slow corner | release-1.3, check-loop |
+| throughput inside a burst | at least 1.0 sample a cycle | 1.0 | release-1.3, bench (test=workload) |
+| cleaned stream bit-exact with the model, SATURATED and ID | every beat, across blanking edges | 12 of 12 runs on the patched RTL, the fresh synthesis and the final netlist | release-1.3, bench and gatesim |
+| final netlist against the patched RTL | equal | proved for 7,211 register next states and 236 outputs; 7,193 registers against the fresh synthesis | release-1.3, rtl and equiv |
+| metal-only change | base layers, pins, pin order and outline unchanged; no cell added, removed, resized or moved | 0 changes; 0 removed, resized and moved; added 2 by the command's count, 0 by the ECO stage's (see Status) | release-1.3, frozen and goals |
+| new links | setup and hold at both corners, both modes | worst hold +0.184 ns fast, worst setup +3.012 ns slow | release-1.3, ECO stage links |
+| stimulus bus, port to port | 3 cycles, equal for every bit | 3 cycles on all 129 bits, pins at equal x | release-1.3, check-stim |
+| clock trees | within 150 ps of each other | 56 ps at slow, 35 ps at fast | release-1.3, check-clock-trees |
+| clock slew at the typical corner | 150 ps | 129 ps | release-1.3, clocks |
+| outline | 3:2, 54% utilization, release 1.0's | 2,293.85 x 1,529.23 um, 54.12% at the floorplan; pins, pin order and outline unchanged | release-1.3, check-util and frozen |
+| die area | at most 3,513,000 um2 | 3,507,817 um2 | release-1.3, goals |
+| power | at most 44.0 mW, 14.0 mW in the clock | 42.74 mW, 12.93 mW in the clock | release-1.3, power |
+| static IR drop | 3% per rail | 0.15% (1.8 mV) | release-1.3, ir |
+| layers | signals Metal1 to Metal5, nothing on TopMetal2 | 3.47 m of signal wire on Metal2 to Metal5 | release-1.3, routing |
+| DRC, LVS, antenna | clean | clean | release-1.3, drc, lvs and antenna |
+| full scan | every flop | 7,193 flops on 8 chains with the 3 taken spares, shift simulated | release-1.3, check-scan |
+| coverage | 90% of lines and branches | 99.7% of lines, 98.4% of branches | release-1.3, coverage |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | release-1.3, mutants |
+| spare cells left | every site within 200 um of a cluster | 79 clusters, 2,346 cells free, worst site 186 um away; 191 um to a free flop | release-1.3, check-spares |
 
-Release 1.2 against release 1.1, same outline, pins and macro places:
+Release 1.2 against release 1.3, both from run release-1.3:
 
-| figure | release 1.1 | release 1.2 | release 1.2 target |
-|---|---|---|---|
-| workload power | 41.44 mW | 42.71 mW | at most 44.0 mW |
-| clock power | 11.77 mW | 12.92 mW | at most 14.0 mW |
-| core tree register skew, slow corner | 0.730 ns | 0.587 ns | reported (0.30 ns missed) |
-| cell area | 899,774 um2 | 937,459 um2, spares included | at most 995,694 um2 |
-| setup slack, slow corner | +0.179 ns | +0.220 ns | at least +0.120 ns |
-| hold slack, fast corner | +0.052 ns | +0.050 ns | met |
-| scan enable tree | 1,464 buffers, 43 levels | 1,372 buffers, 11 levels | at most 12 levels |
-| placed cells | 55,574 | 57,630 | |
+| figure | release 1.2 | release 1.3 (revision 2) |
+|---|---|---|
+| ID | 0x41524631 | 0x41524632 |
+| setup slack, slow corner | +0.220 ns | +0.225 ns |
+| hold slack, fast corner | +0.050 ns | +0.050 ns |
+| workload power | 42.71 mW | 42.74 mW |
+| clock power | 12.92 mW | 12.93 mW |
+| registers on the scan chains | 7,190 | 7,193 |
+| core register skew, slow corner | 0.587 ns | 0.766 ns, with the taken spares |
+| cells | 57,630 | 57,630, 24 of the spares taken |
 
 ## Status
 
-Release 1.2, with figures from the release run release-1.2 (database of commit
-913f691; the release commit changes only documents and runs/ from it). Its
-`make signoff` ran every part: the whole sign-off run passed every check but
-record, which held release 1.1's figures, and `signoff run --release` passed
-all 31 once runs/signoff.csv was renewed from the release database. Release
-1.1 stays available at commit 8969a15 and release 1.0 at commit 46455ef. The
-first start of release 1.2, at commit c34c13b (run release-1.2-s1), ended at
-+0.112 ns of setup slack and failed check-spares and check-scan-enable. Its
-fixes are in 913f691.
+Release 1.3, with figures from the release run release-1.3 (database of commit
+0dc02e9; the release commit changes only documents and runs/ from it). Its
+`make signoff` ran every part and passed: for the base, the whole sign-off run
+passed 30 checks (record included, the lock not applicable in a checkout
+without the lock folder beside it), and `signoff run --release` from the
+project's checkout on the same database passed all 31. For revision 2, the
+whole run passed 29 checks, record included, and left goals open on
+cells_added (below). Release 1.2 stays available at commit 24acc14, release
+1.1 at 8969a15 and release 1.0 at 46455ef.
+
+Revision 2 is not signed off by the command alone. Its goal of no added cell
+reads 2: the two tie-high cells that the change joins to the taken clock gates'
+enables (spare_c13_tiehi_0 and spare_c34_tiehi_0) stand in the base database
+at the same places, but the base netlist writes them with an empty port list,
+and the command counts them as added once they drive a net. frozen passes with
+the base layers, pins, pin order and outline unchanged, and the ECO stage's own
+comparison of every instance's master, place, orientation and status before
+and after finds no difference (instances_changed 0). That comparison stands in,
+and the row `arf_rev2:goals:cells_added` in signoff/pending gives the reason.
+`signoff run --release` on revision 2 cannot pass while the row is open.
 
 Closed: the specification, interface and design review; the full-size RTL,
 frozen at commit 459b16b and changed since only for the review findings R1 to
@@ -85,7 +101,9 @@ scan enable network, stimulus bus, loop slack, tree balance, utilization,
 spare cells, hand-off views); hand-off views that stand alone; `make signoff`
 from synthesis to the hand-off views with every check; spare cells and the
 planned scan enable tree in the flow; the metal-only ECO stage, its rehearsal
-and its bad change lists.
+and its bad change lists; revision 2 (STATUS.SATURATED and the ID) as a patch,
+a hand-written change list, its sign-off configuration and own checks that
+follow the change list; the clock power split of the spare gates.
 
 RTL freeze: from commit 459b16b on, a change to rtl/ needs a reason from a
 report, a review finding or a failing test, given in its commit. The changes
@@ -94,13 +112,17 @@ qualified on reset, simulation only), R3 (the blanking cycle count's reset,
 the next-frame term of a staged burst's readiness and the ring writer's
 two-frames-ahead arm removed, each by a proof) and R7 (the fit unit's constant
 register bits folded into the RTL). The sizes of the release are in the
-specification, section RTL freeze.
+specification, section RTL freeze. Revision 2's change is eco/rev2.patch,
+applied to a copy in the build folder, and rtl/ and tb/ stay those of release
+1.2, so that `make signoff` rebuilds the base unchanged.
 
 Open, each with its reason:
 
-- The core tree's register skew is 0.587 ns at the slow corner against release
-  1.1's target of 0.30 ns (release-1.2; 0.730 ns in release 1.1, 0.487 ns in
-  release 1.0). Release 1.2 reports it and has no target of its own for it. The tree is balanced
+- The core tree's register skew is 0.587 ns at the slow corner in the base
+  and 0.766 ns in revision 2, whose taken spare registers are clocked outside
+  the balance (release-1.3), against release 1.1's target of 0.30 ns (0.730 ns
+  in release 1.1, 0.487 ns in release 1.0). Releases 1.2 and 1.3 report it and
+  have no target of their own for it. The tree is balanced
   on placement estimates. Once routed, pads that the tree stage stacks in front
   of ungated leaf buffers and clock nets that detour around the macros into
   the SRAM strips make some groups late. Tried: balancing at the tree stage
@@ -115,13 +137,16 @@ Open, each with its reason:
 - Glitch power is not in the power figure, because the activity comes from a
   simulation without cell delays.
 - The timing models carry no OCV derate. The top applies its own.
-- The clock power rose from 11.77 to 12.92 mW against release 1.1. The 79
-  spare clock gates on clock leaves are part of it; the rest was not split out.
+- Revision 2's goal of no added cell, which the command reads as 2 (see
+  Status). The ECO stage's own comparison of every instance stands in.
 
 ## Known weaknesses
 
 - Mutants: the sign-off benches catch 28 of 30 drawn mutants over all
-  modules and 18 of 20 in control logic (release-1.1). The survivors:
+  modules and 18 of 20 in control logic (release-1.3, both configurations). No
+  drawn mutant falls in revision 2's new logic, whose faults were tried by hand
+  while the bench was written and are not repeated by any project script. The
+  survivors:
   - The ring's bank-5 hit with an emit read on bank 4 is proved never to
     change an enabled read stream's sample (proof pacing_ring_read). That the
     moment loop ignores samples of streams that were not enabled rests on
@@ -141,34 +166,54 @@ Open, each with its reason:
   the drivers of late groups are upsized again at global route. No balance
   runs on extracted parasitics, because one tried in the ECO (route-11 record)
   did not hold once the touched nets were routed again.
-- `scan_en` settles 3.525 ns after a change at the slow corner (release-1.2,
+- `scan_en` settles 3.526 ns after a change at the slow corner (release-1.3,
   check-scan-enable), through a planned tree of 1,372 buffers in 11 levels that
   no later stage changed. `test_mode`, with three loads, keeps its repaired
   net, which took four antenna diodes at routing.
-- The spare flops are not in a scan chain, so a flop that an ECO takes is
-  tested only in the functional mode until the chains are stitched again.
+- The spare flops that no change takes are in no scan chain. Revision 2
+  stitches each flop that it takes into a chain of its clock in metal.
+- The bench checks a clear of SATURATED that meets a saturated beat in the
+  axi run alone, on the write response's measured latency, and the fabric
+  reset case in both_resets only, because the backpressure and fabric_reset
+  vectors hold no saturated beat. While saturated beats stream during a STATUS
+  read, its check of bit 11 accepts either value; the exact checks are made
+  with the stream drained or held.
+- check-spares, given a change list, accepts a free spare diode on a net that
+  the list names, since the ECO stage joins diodes for antenna repair without
+  listing them. A diode that the stage put on a moved pin's old net would fail
+  the check. Revision 2 took no diode.
+- Revision 2's shift setup slack is 0.047 ns below the base's, on reset paths
+  that the change does not touch. The cause was not traced.
+- The clock power rose from 11.77 mW (release 1.1) to 12.92 mW (release 1.2).
+  The spare gates' clock pins account for 0.067 mW of it and a core tree built
+  again over the spare sinks for 1.08 mW (run release-1.3, clock power split).
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | model tests, vector check, unit benches, X check, proofs, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, and `signoff run --early` |
+| `make ci` | model tests, vector check, unit benches, X check, proofs, `signoff run --only lock,design,bench,mutants,coverage`, revision 2's patch and bench (`make rev2-bench`), the flow through global placement with its checks, and `signoff run --early` |
 | `make flow` | synthesis to GDS in build/flow/arf, with timing at both corners and the worst path of each path group |
 | `make checks` | the project's own checks on the final database, the scan enable network with `scan_en` free among them |
 | `make tree-power` | the tree stage's power at the typical corner with the workload activity of a sign-off run, to judge a tree before routing |
 | `make frozen-def` | pins, rows, outline and macros of a final database, the start of the next release's frozen check |
 | `make handoff` | in build/handoff: GDS, LEF, netlist, both SPEF corners, Liberty views of both corners with their supply pins, an SDC per mode and corner with every value resolved, and the moment loop's slack report |
 | `make check-handoff` | the hand-off views against each other and, through their SDCs, against the project's constraints on the final database |
-| `make signoff` | the flow from a clean checkout, the hand-off views, `signoff run` whole and the project's own checks; every part runs and the target fails at the end if one failed |
+| `make signoff` | the flow from a clean checkout and the hand-off views of release 1.2, then side by side `signoff run` whole with the project's own checks on that base, and revision 2's ECO, views, `signoff run signoff/arf_rev2.toml` whole and own checks on its database; every part runs, each side logs to build/signoff-base.log and build/signoff-rev2.log, and the target fails at the end if one failed |
+| `make rev2` | revision 2 on the final database (ECO_BASE): eco/rev2.patch applied to a copy of the design and bench in build/rev2/source and synthesized, the new links' arrivals on the base, the ECO stage with eco/rev2_changes.txt, timing per mode, the links' slacks, the worst paths, the picture with the taken spares and the hand-off views in build/rev2/handoff |
+| `make rev2-signoff`, `make rev2-checks` | revision 2's sign-off, and the own checks, hand-off check and X check on its database and patched RTL |
 | `make proofs` | the proofs in formal/, each of which must pass while its reachable copy fails |
 | `make check-cases`, `make check-handoff-cases` | the own checks on deliberately bad inputs, each of which must fail for its reason |
 | `make eco-rehearsal` | the metal-only ECO stage with the rehearsal's change list on a routed database (ECO_BASE), into build/eco-rehearsal, with extraction, timing before and after, and the GDS; `signoff run signoff/arf_eco.toml` signs it off |
+| `python3 scripts/clock_power_split.py` | the clock power of a sign-off run split into the spare clock gates, their load on the clock leaves and the rest of the tree |
 | `make eco-cases` | bad change lists, each of which the ECO stage must refuse for its reason |
 | `python3 model/gen_vectors.py` | regenerates the bench vectors in tests/cases |
 
-Release 1.0 is rebuilt by `git checkout 46455ef` and `make signoff` (its
-database came from commit 0982323, which differs only in documents and runs/),
-and release 1.1 by `git checkout 8969a15` and `make signoff`.
+Release 1.3 and its base are rebuilt by `make signoff` at the release commit.
+Release 1.2 alone is rebuilt by `git checkout 24acc14` and `make signoff`,
+release 1.1 by `git checkout 8969a15` and `make signoff`, and release 1.0 by
+`git checkout 46455ef` and `make signoff` (its database came from commit
+0982323, which differs only in documents and runs/).
 
 build/ is meant to be a link to a folder outside the checkout (for example
 under /var/cache). The flow reads the platform and kit files in place under
