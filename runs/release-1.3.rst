@@ -360,6 +360,16 @@ Sign-off
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF OPEN arf_rev2 (not signed off): 29 passed; open: goals; not applicable: lock, rebuilt, levels, faults
 
+``signoff run --release`` from the project's checkout, with the lock
+compared, on the same databases:
+
+.. code-block:: text
+
+   SIGNOFF PASS arf: 31 passed; not applicable: rebuilt, levels, faults
+   FAIL  goals        5 of 6 items passed, 0 s
+           fail cells_added: 2 (at most 0) [open: tool: ...]
+   SIGNOFF FAIL arf_rev2 (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
+
 Both whole runs passed record (finding R13). lock is not applicable in the
 release's own checkout, which has no lock folder beside it, and is compared in
 the ``--release`` runs below. The one open item of arf_rev2 is the command's
@@ -644,8 +654,8 @@ Revision 2's GDS with the spare clusters in red and the 24 taken cells in blue
 Not done or not met
 -------------------
 
-- ``signoff run --release`` on arf_rev2 cannot pass while the command's
-  cells_added count stays open (see above).
+- ``signoff run --release`` on arf_rev2 fails on goals alone, with 30 checks
+  passed, while the command's cells_added count stays open (see above).
 - No drawn mutant fell in the new logic, so its mutant figure rests on the
   hand-made faults of the bench's development, which are not repeated by any
   project script.

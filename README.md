@@ -24,7 +24,8 @@ folder. It rebuilt release 1.2 exactly and signed it off, then made revision
 2 on it and ran its sign-off. For the base, `signoff run --release` gives SIGNOFF PASS
 with 31 checks passed. For revision 2 the whole run passes 29 checks and leaves
 one open, the command's count of two reused tie-high cells as added cells, a
-fault of the command listed in signoff/pending. Every own check passes on both.
+fault of the command listed in signoff/pending, and `--release` passes 30 and
+fails on that item alone. Every own check passes on both.
 
 | target | specification | measured on revision 2 | source |
 |---|---|---|---|
@@ -86,7 +87,8 @@ the base layers, pins, pin order and outline unchanged, and the ECO stage's own
 comparison of every instance's master, place, orientation and status before
 and after finds no difference (instances_changed 0). That comparison stands in,
 and the row `arf_rev2:goals:cells_added` in signoff/pending gives the reason.
-`signoff run --release` on revision 2 cannot pass while the row is open.
+`signoff run --release` on revision 2 passes 30 checks, the lock among them,
+and fails on goals alone, which a release run does not leave open.
 
 Closed: the specification, interface and design review; the full-size RTL,
 frozen at commit 459b16b and changed since only for the review findings R1 to
