@@ -432,7 +432,10 @@ Own checks
    rev2-checks: PASS
 
 check-util and the stages of check-scan-enable read the base's stage
-databases, and every other check reads revision 2's final database. The
+databases, and every other check reads revision 2's final database. After the
+run, ``make check-cases`` on the base passed 25 of 25 bad inputs (the three
+new ones on change lists among them), and ``make eco-cases`` on the release-1.2
+database passed 22 of 22 (the two new stitch lists among them). The
 hand-off views of release 1.3 are those of build/rev2/handoff.
 
 The base's own checks passed as in release-1.2: ``checks: PASS`` for all
