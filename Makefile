@@ -407,6 +407,27 @@ rev2-checks:
 	if [ -n "$$failed" ]; then echo "rev2-checks: FAIL$$failed"; exit 1; fi; \
 	echo "rev2-checks: PASS"
 
+# power at the operating rate on revision 2's final netlist, with the sign-off's engine, views and
+# parasitics; revision 2 and that sign-off's power check are made first where the build folder lacks them
+POWER_SIGNOFF ?= build/signoff/arf_rev2
+POWER_DIR ?= build/power-rate
+
+.PHONY: power-rate power-rate-ci
+power-rate:
+	@test -f $(REV2_RESULTS)/final.v || { $(MAKE) --no-print-directory flow && $(MAKE) --no-print-directory rev2; }
+	@test -f $(POWER_SIGNOFF)/parasitics/typ_1p20V_25C.spef -a -f $(POWER_SIGNOFF)/power/ports.sdc || \
+		signoff run signoff/arf_rev2.toml --only power -D base=$(ECO_BASE) -D rev2=$(REV2_DIR) \
+			--out $(POWER_SIGNOFF) -j $(SIGNOFF_JOBS)
+	$(PYTHON) scripts/power_rate.py measure --netlist $(REV2_RESULTS)/final.v --source $(REV2_SOURCE) \
+		--signoff $(POWER_SIGNOFF) --out $(POWER_DIR) --threads $(NUM_THREADS)
+
+# the measurement bench on revision 2's RTL for one frame of each cadence, the breakdown's own test,
+# and the script's bad inputs, each of which must be refused
+power-rate-ci: rev2-source
+	$(PYTHON) scripts/power_rate.py rtl --source $(REV2_SOURCE) --out build/power-rate-ci --frames 1
+	$(PYTHON) tests/power/test_power_breakdown.py
+	$(PYTHON) scripts/power_rate.py cases --out build/power-rate-cases
+
 # change lists that the ECO stage must refuse, each for its own reason, and one that it must accept
 .PHONY: eco-cases
 eco-cases:
@@ -521,7 +542,7 @@ VECTOR_CHECK := build/vectors-check
 
 .PHONY: ci model-test vectors-check unit xprop proofs signoff-ci
 
-ci: model-test vectors-check unit xprop proofs signoff-ci rev2-bench ci-flow
+ci: model-test vectors-check unit xprop proofs signoff-ci rev2-bench power-rate-ci ci-flow
 
 model-test:
 	$(PYTEST) -q tests/test_model.py
