@@ -11,7 +11,9 @@ plan of release 1.2 (spare cells, a planned scan enable tree and a rehearsed
 metal-only ECO) was read against the flow and the sign-off before it was
 built, which added the rows marked P. The plan of revision 2 (STATUS.SATURATED
 and the ID, in metal alone on release 1.2) was read the same way and added the
-rows marked E, and a reading of release 1.2 added R13 and R14. Bench runs are
+rows marked E, and a reading of release 1.2 added R13 and R14. The plan of the
+power analysis at the operating rate was read before it was built, which added
+the rows marked W, and a reading of release 1.3 added R15 to R17. Bench runs are
 named by their plusargs (``test=NAME``).
 
 .. list-table::
@@ -424,3 +426,88 @@ named by their plusargs (``test=NAME``).
        expected ID and checks SATURATED inside the existing runs through the
        bench's own reads and writes, the marker unchanged.
      - bench on revision 2's RTL and netlists, mutants
+   * - R15
+     - No drawn mutant fell in revision 2's logic, and the twelve hand-made
+       faults of the revision 2 bench's development are repeated by no
+       script. A later edit of the bench's SATURATED checks could lose its
+       grip on that logic unseen.
+     - low
+     - Carried to revision 3, where the logic joins rtl/ and with it the
+       mutant draw, and the hand-made faults become drawn or scripted
+       mutants there. Nothing changes in release 1.3.
+     - open until revision 3 (README)
+   * - R16
+     - The flag's nand3 in cluster c34 loads ``out_ready`` 275 um from the
+       port and slows the out_in path group by 0.27 ns (+0.719 ns left).
+       The 0.047 ns loss of shift setup slack from release 1.2 to 1.3 was
+       not traced to a path.
+     - low
+     - None in metal: the slack is met, and a buffer would add a cell.
+       Revision 3 places the flag's logic with the output register, and its
+       shift paths are read again there.
+     - release-1.3 slack and worst paths
+   * - R17
+     - The power engine weights each state-dependent energy of an SRAM pin
+       by the product of the pins' duties, as if they were independent. The
+       macro's clock energy depends on its enables alone (512x64: 0 pJ idle,
+       68.9 pJ a read, 80.0 pJ a write), and ``A_MEN`` is exactly ``A_WEN``
+       or ``A_REN``, so a read counts about the square of the read duty.
+       Every published power figure since release 1.0 is low. On release
+       1.3's workload the engine gives 6.25 mW of SRAM clock energy where
+       the counted edges give 19.15 mW.
+     - high
+     - The SRAM clock energy is counted from the simulation (edges in each
+       enable state times that state's Liberty energy) and stands in for the
+       engine's. Release 1.3's power is 55.64 mW, not 42.74 mW, against the
+       release 1.1 budget of 44.0 mW, which it misses. The drop at that power
+       is still 0.15%.
+     - run power-rate, signoff/arf_rev2_power.toml
+   * - W1
+     - Toggle counts without time at 1 leave every net at a duty of 0.5. The
+       SRAM clock energy is 0 pJ with the enables low, so in idle each
+       512x64 macro would be charged about 30 pJ a cycle, about 22 mW over
+       the six ring banks, where the true figure is near 0.
+     - high
+     - Every net's toggle count and time at 1 are annotated. A window
+       without time at 1 is refused.
+     - run power-rate (every window), power-rate cases in CI
+   * - W2
+     - The engine's macro figure is low by the correlated enables (R17). At
+       the operating rate a ring bank reads about 2,000 times a frame, and
+       the engine gives about 0.07 mW of SRAM clock energy for the eight
+       macros against 1.87 mW counted.
+     - high
+     - The macro group is counted from the simulation in every window, the
+       sign-off workload included, beside the engine's figure, and release
+       1.3's published power is corrected.
+     - run power-rate, README and integration notes
+   * - W3
+     - The only trust check planned was the back-to-back total within 5%,
+       on another bench at full activity. It can't see a name mismatch in
+       the new bench's activity, W1 or W2, and 2 mW is the size of the
+       causes being ranked.
+     - high
+     - Every window must annotate 95% of the pins, missed pins listed. The
+       locked workload through the same harness must match the sign-off's
+       clock, sequential and combinational groups within 1% each, and in
+       idle no silent gated leaf net may draw switching power.
+     - run power-rate (0.01% or closer on each group), power-rate cases in CI
+   * - W4
+     - A measurement bench that checks nothing measures whatever it runs:
+       a refused table load (WEIGHT answers SLVERR unless TABLE_OPEN is 1),
+       frames in bypass, framing slips, or a held scan enable.
+     - high
+     - The bench checks every response, the STATUS error flags each frame,
+       exactly 4,096 beats a frame with every channel and tick once and no
+       beat at d = -16, and the test pins. It keeps the default table and
+       writes no WEIGHT.
+     - tests/power/arf_power_tb.sv on the RTL in CI and on the final
+       netlist in run power-rate
+   * - W5
+     - The flat netlist keeps unit names only on registers and clock gate
+       copies, so a unit table can't be read from the engine's report.
+     - medium
+     - Each other cell goes to the unit of the registers or macros that it
+       drives, through buffers and logic, each tie cell to the cell that it
+       feeds, and the rest to a row of its own (0 cells).
+     - scripts/power_breakdown.py and its test in CI

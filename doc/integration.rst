@@ -192,11 +192,51 @@ on Metal5 and TopMetal1 just inside the die. The abstract gives each strap as
 a pin. The top connects them from TopMetal2 by vias on the straps, along their
 whole length where it can.
 
-At the workload the block draws 42.7 mW at the typical corner, about
-36 mA from 1.2 V, of which 12.9 mW in its clock trees. The block keeps half of
-the 3% static drop limit, 18 mV, for its own grid, and leaves the other half to
-the chip's grid and package. With the straps held at the supply, its grid
-drops 1.8 mV (0.15%) at that power (run release-1.3, revision 2, sign-off power and ir).
+On the sign-off workload, back-to-back bursts, the block draws 55.6 mW at the
+typical corner, about 46 mA from 1.2 V, of which 12.9 mW in its clock trees
+(run power-rate). The sign-off's own figure, 42.7 mW, is low by 12.9 mW,
+because its power engine weights the SRAMs' clock energy by independent enable
+duties. The corrected figure counts each SRAM clock edge in its enable state.
+The block keeps half of the 3% static drop limit, 18 mV, for its own grid, and
+leaves the other half to the chip's grid and package. With the straps held at
+the supply, its grid drops 1.8 mV (0.15%) at 55.6 mW (run power-rate, sign-off
+power and ir with the corrected SRAM power).
+
+
+Power at the operating rate
+---------------------------
+
+In operation the block sees one tick of 64 beats every 3,840 core cycles and
+processes each 16-tick frame in one phase of 4,609 cycles. The chip's budget
+should use these figures at the typical corner, 1.2 V, from run power-rate
+on release 1.3. They include the SRAM clock energy counted from the
+simulation, and leave out glitches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - power
+     - current at 1.2 V
+   * - idle, both clocks running, no beats
+     - 12.7 mW
+     - 10.6 mA
+   * - frame average, beats at the tick's start
+     - 16.7 mW
+     - 13.9 mA
+   * - frame average, one beat every 60 cycles
+     - 16.8 mW
+     - 14.0 mA
+   * - peak, over a frame's 37.5 us processing phase
+     - 63.6 mW
+     - 53.0 mA
+   * - back-to-back bursts (sign-off workload)
+     - 55.6 mW
+     - 46.4 mA
+
+The peak lasts 37.5 us once a frame (500 us), so the chip's supply must carry
+it, while its heat follows the frame average. Idle power is 80% clock trees,
+which run whether the block has work or not.
 
 
 Physical

@@ -258,3 +258,13 @@ clock tree they use ideal clocks and placement-estimated wires.
      - 0
      - 937,459
      - 57,630
+   * - power-rate
+     - 6a1ae6c on release-1.3
+     - no layout change: power of revision 2's final netlist at the operating rate, in idle, at peak and on the sign-off workload, with the SRAM clock energy counted; sign-off power and ir at the corrected power
+     - +0.225
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 937,459
+     - 57,630

@@ -354,7 +354,7 @@ def main():
 def measure_rtl(args):
     """The bench on the RTL, a short window of each cadence, checked but not measured."""
     files, include = rtl_sources(args.source)
-    sources = [*kit_models(), *files, POWER / "arf_power_sram_count.sv", POWER / "arf_power_tb.sv",
+    sources = [CLOCK_GATE_MODEL, *kit_models(), *files, POWER / "arf_power_sram_count.sv", POWER / "arf_power_tb.sv",
                POWER / "activity.cpp"]
     binary = verilator("arf_power_tb", sources, args.out / "rtl", args.threads, include)
     for cadence in CADENCES:

@@ -44,8 +44,11 @@ fails on that item alone. Every own check passes on both.
 | clock slew at the typical corner | 150 ps | 129 ps | release-1.3, clocks |
 | outline | 3:2, 54% utilization, release 1.0's | 2,293.85 x 1,529.23 um, 54.12% at the floorplan; pins, pin order and outline unchanged | release-1.3, check-util and frozen |
 | die area | at most 3,513,000 um2 | 3,507,817 um2 | release-1.3, goals |
-| power | at most 44.0 mW, 14.0 mW in the clock | 42.74 mW, 12.93 mW in the clock | release-1.3, power |
-| static IR drop | 3% per rail | 0.15% (1.8 mV) | release-1.3, ir |
+| power on the sign-off workload | at most 44.0 mW, 14.0 mW in the clock | missed: 55.63 mW with the SRAM clock energy counted (the command gives 42.74 mW, see Status); 12.93 mW in the clock, met | power-rate; release-1.3, power |
+| static IR drop | 3% per rail | 0.15% (1.8 mV) at 55.63 mW | power-rate, sign-off ir with the corrected SRAM power |
+| power at the operating rate, frame average | reported | 16.70 mW with the beats at the tick's start, 16.77 mW with one beat every 60 cycles | power-rate |
+| power in idle | reported | 12.67 mW, 10.10 mW of it in the clock trees | power-rate |
+| peak power, a frame's processing phase | reported | 63.64 mW for 37.5 us a frame | power-rate |
 | layers | signals Metal1 to Metal5, nothing on TopMetal2 | 3.47 m of signal wire on Metal2 to Metal5 | release-1.3, routing |
 | DRC, LVS, antenna | clean | clean | release-1.3, drc, lvs and antenna |
 | full scan | every flop | 7,193 flops on 8 chains with the 3 taken spares, shift simulated | release-1.3, check-scan |
@@ -60,7 +63,7 @@ Release 1.2 against release 1.3, both from run release-1.3:
 | ID | 0x41524631 | 0x41524632 |
 | setup slack, slow corner | +0.220 ns | +0.225 ns |
 | hold slack, fast corner | +0.050 ns | +0.050 ns |
-| workload power | 42.71 mW | 42.74 mW |
+| workload power, as the command gives it | 42.71 mW | 42.74 mW |
 | clock power | 12.92 mW | 12.93 mW |
 | registers on the scan chains | 7,190 | 7,193 |
 | core register skew, slow corner | 0.587 ns | 0.766 ns, with the taken spares |
@@ -77,6 +80,23 @@ project's checkout on the same database passed all 31. For revision 2, the
 whole run passed 29 checks, record included, and left goals open on
 cells_added (below). Release 1.2 stays available at commit 24acc14, release
 1.1 at 8969a15 and release 1.0 at 46455ef.
+
+Release 1.3 misses the power budget of release 1.1. The command's power
+engine weights an SRAM's clock energy by the product of its enable pins'
+duties, but ``A_MEN`` is exactly ``A_WEN`` or ``A_REN``, so a read counts about
+the square of the read duty. Counted from the simulation instead, each clock
+edge in its enable state times the kit's energy for that state, the SRAMs
+draw 19.38 mW on the sign-off workload where the command gives 6.49 mW. The
+corrected power is 55.63 mW against the 44.0 mW budget: clock 12.93 mW,
+sequential 14.53 mW, combinational 8.79 mW, SRAMs 19.38 mW, leakage 0.015 mW
+(run power-rate, finding R17). Every published power figure since release 1.0
+was low in the same way. The command's figure is judged against no locked
+limit, so nothing fails in its run. signoff/arf_rev2_power.toml adds the
+difference to each SRAM copy, and `signoff run ... --only power,ir` on it gives
+55.64 mW and the same 0.15% drop. At the operating rate the block draws 16.70
+mW averaged over a frame, 12.67 mW in idle and 63.64 mW at peak
+(doc/integration.rst, section Power at the operating rate), and
+runs/power-rate.rst ranks the causes for revision 3.
 
 Revision 2 is not signed off by the command alone. Its goal of no added cell
 reads 2: the two tie-high cells that the change joins to the taken clock gates'
@@ -105,7 +125,10 @@ from synthesis to the hand-off views with every check; spare cells and the
 planned scan enable tree in the flow; the metal-only ECO stage, its rehearsal
 and its bad change lists; revision 2 (STATUS.SATURATED and the ID) as a patch,
 a hand-written change list, its sign-off configuration and own checks that
-follow the change list; the clock power split of the spare gates.
+follow the change list; the clock power split of the spare gates; the power
+at the operating rate, in idle and at peak, with its own measurement bench,
+the SRAM clock energy counted by enable state, and the causes ranked for
+revision 3 (run power-rate, at commit 6a1ae6c on release 1.3's database).
 
 RTL freeze: from commit 459b16b on, a change to rtl/ needs a reason from a
 report, a review finding or a failing test, given in its commit. The changes
@@ -136,7 +159,16 @@ Open, each with its reason:
   to the chip.
 - The SRAMs are black boxes in DRC and LVS, because the kit gives no layout
   netlist of their insides.
-- Glitch power is not in the power figure, because the activity comes from a
+- The power budget of release 1.1 (44.0 mW on the sign-off workload) is
+  missed at 55.63 mW once the SRAM clock energy is counted (power-rate). The
+  causes and their estimated savings are ranked in runs/power-rate.rst for
+  revision 3.
+- The command's macro power is low, because its engine weights the SRAMs'
+  clock energy by independent enable duties while ``A_MEN`` follows
+  ``A_WEN`` and ``A_REN``. The count of clock edges by enable state in `make
+  power-rate` stands in (6.49 mW by the command, 19.38 mW counted, on the
+  sign-off workload).
+- Glitch power is not in the power figures, because the activity comes from a
   simulation without cell delays.
 - The timing models carry no OCV derate. The top applies its own.
 - Revision 2's goal of no added cell, which the command reads as 2 (see
@@ -147,7 +179,8 @@ Open, each with its reason:
 - Mutants: the sign-off benches catch 28 of 30 drawn mutants over all
   modules and 18 of 20 in control logic (release-1.3, both configurations). No
   drawn mutant falls in revision 2's new logic, whose faults were tried by hand
-  while the bench was written and are not repeated by any project script. The
+  while the bench was written and are not repeated by any project script
+  (finding R15, carried to revision 3). The
   survivors:
   - The ring's bank-5 hit with an emit read on bank 4 is proved never to
     change an enabled read stream's sample (proof pacing_ring_read). That the
@@ -185,7 +218,19 @@ Open, each with its reason:
   listing them. A diode that the stage put on a moved pin's old net would fail
   the check. Revision 2 took no diode.
 - Revision 2's shift setup slack is 0.047 ns below the base's, on reset paths
-  that the change does not touch. The cause was not traced.
+  that the change does not touch. The cause was not traced. The flag's nand3
+  in cluster c34 loads `out_ready` 275 um away and slows the out_in group by
+  0.27 ns, with +0.719 ns left (finding R16).
+- The measurement bench of `make power-rate` runs on a two-state simulator,
+  so its checks for unknown values act only in a four-state one, and none ran
+  on the netlist. It keeps the default weight table.
+- The phases of a measured frame add up to 0.54% less energy than the whole
+  frame in the engine, because it weights state-dependent energies by
+  products of duties. The script accepts up to 1%.
+- The static drop at the corrected power is the same as at the command's,
+  to the last digit. The command places the added SRAM power at the macros,
+  and the worst nodes are standard cells in the central column. How it spreads
+  a macro's current over the macro's supply pins was not checked.
 - The clock power rose from 11.77 mW (release 1.1) to 12.92 mW (release 1.2).
   The spare gates' clock pins account for 0.067 mW of it and a core tree built
   again over the spare sinks for 1.08 mW (run release-1.3, clock power split).
@@ -194,7 +239,7 @@ Open, each with its reason:
 
 | command | what it does |
 |---|---|
-| `make ci` | model tests, vector check, unit benches, X check, proofs, `signoff run --only lock,design,bench,mutants,coverage`, revision 2's patch and bench (`make rev2-bench`), the flow through global placement with its checks, and `signoff run --early` |
+| `make ci` | model tests, vector check, unit benches, X check, proofs, `signoff run --only lock,design,bench,mutants,coverage`, revision 2's patch and bench (`make rev2-bench`), the power measurement bench on revision 2's RTL with the power script's bad inputs (`make power-rate-ci`), the flow through global placement with its checks, and `signoff run --early` |
 | `make flow` | synthesis to GDS in build/flow/arf, with timing at both corners and the worst path of each path group |
 | `make checks` | the project's own checks on the final database, the scan enable network with `scan_en` free among them |
 | `make tree-power` | the tree stage's power at the typical corner with the workload activity of a sign-off run, to judge a tree before routing |
@@ -203,6 +248,7 @@ Open, each with its reason:
 | `make check-handoff` | the hand-off views against each other and, through their SDCs, against the project's constraints on the final database |
 | `make signoff` | the flow from a clean checkout and the hand-off views of release 1.2, then side by side `signoff run` whole with the project's own checks on that base, and revision 2's ECO, views, `signoff run signoff/arf_rev2.toml` whole and own checks on its database; every part runs, each side logs to build/signoff-base.log and build/signoff-rev2.log, and the target fails at the end if one failed |
 | `make rev2` | revision 2 on the final database (ECO_BASE): eco/rev2.patch applied to a copy of the design and bench in build/rev2/source and synthesized, the new links' arrivals on the base, the ECO stage with eco/rev2_changes.txt, timing per mode, the links' slacks, the worst paths, the picture with the taken spares and the hand-off views in build/rev2/handoff |
+| `make power-rate` | power at the operating rate on revision 2's final netlist: the measurement bench in both cadences and the sign-off workload in gate simulation, every window's power with the sign-off's engine, views and parasitics (POWER_SIGNOFF, default build/signoff/arf_rev2, made with `signoff run --only power` where it is missing), the SRAM clock energy by enable state, and the tables by unit and clock level in build/power-rate |
 | `make rev2-signoff`, `make rev2-checks` | revision 2's sign-off, and the own checks, hand-off check and X check on its database and patched RTL |
 | `make proofs` | the proofs in formal/, each of which must pass while its reachable copy fails |
 | `make check-cases`, `make check-handoff-cases` | the own checks on deliberately bad inputs, each of which must fail for its reason |
