@@ -7,7 +7,9 @@ run's revision 2, into an empty output folder at eight threads. It took 13
 minutes: 2.5 to build the two gate-level simulators, 1 for the three runs
 side by side, 8 for the 25 windows in the power engine six at a time, and the
 rest for the tables. A development run of the same scripts gave the same
-figures to the last digit.
+figures to the last digit. The layout is release 1.3's (runs/release-1.3.png),
+and every window's full tables are in build/power-rate/tables; the tables
+below are taken from them.
 
 The measurement bench (tests/power/arf_power_tb.sv) drives revision 2's final
 netlist in zero-delay simulation, with one cadence a run. Its beats, strobes,
