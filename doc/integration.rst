@@ -193,7 +193,8 @@ a pin. The top connects them from TopMetal2 by vias on the straps, along their
 whole length where it can.
 
 On the sign-off workload, back-to-back bursts, the block draws 55.6 mW at the
-typical corner, about 46 mA from 1.2 V, of which 12.9 mW in its clock trees
+typical corner, about 46 mA from 1.2 V: 12.9 mW in its clock trees, 14.5 mW
+in registers, 8.8 mW in logic, 19.4 mW in the SRAMs and 0.015 mW of leakage
 (run power-rate). The sign-off's own figure, 42.7 mW, is low by 12.9 mW,
 because its power engine weights the SRAMs' clock energy by independent enable
 duties. The corrected figure counts each SRAM clock edge in its enable state.
