@@ -83,7 +83,7 @@ cells_added (below). Release 1.2 stays available at commit 24acc14, release
 
 Release 1.3 misses the power budget of release 1.1. The command's power
 engine weights an SRAM's clock energy by the product of its enable pins'
-duties, but ``A_MEN`` is exactly ``A_WEN`` or ``A_REN``, so a read counts about
+duties, but `A_MEN` is exactly `A_WEN` or `A_REN`, so a read counts about
 the square of the read duty. Counted from the simulation instead, each clock
 edge in its enable state times the kit's energy for that state, the SRAMs
 draw 19.38 mW on the sign-off workload where the command gives 6.49 mW. The
@@ -164,8 +164,8 @@ Open, each with its reason:
   causes and their estimated savings are ranked in runs/power-rate.rst for
   revision 3.
 - The command's macro power is low, because its engine weights the SRAMs'
-  clock energy by independent enable duties while ``A_MEN`` follows
-  ``A_WEN`` and ``A_REN``. The count of clock edges by enable state in `make
+  clock energy by independent enable duties while `A_MEN` follows
+  `A_WEN` and `A_REN`. The count of clock edges by enable state in `make
   power-rate` stands in (6.49 mW by the command, 19.38 mW counted, on the
   sign-off workload).
 - Glitch power is not in the power figures, because the activity comes from a
