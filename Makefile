@@ -286,145 +286,23 @@ eco-apply:
 	@grep -H -E "^(wns|tns|hold|moment|sram)" $(ECO_REPORTS)/timing_before.txt $(ECO_REPORTS)/timing_after.txt \
 		| sed 's|$(ECO_REPORTS)/||'
 
-# revision 2, a functional change in metal alone on the final database. eco/rev2.patch is applied to
-# a copy of the design and bench, the copy is synthesized with the flow's script for the equivalence
-# check, and the ECO stage applies eco/rev2_changes.txt to the base. The base folder is only read.
-REV2_DIR ?= build/rev2
-REV2_SOURCE := $(REV2_DIR)/source
-REV2_FLOW := $(REV2_DIR)/flow
-REV2_ECO := $(REV2_DIR)/eco
-REV2_RESULTS := $(REV2_ECO)/results
-REV2_REPORTS := $(REV2_ECO)/reports
-REV2_LOGS := $(REV2_ECO)/logs
-REV2_STAMPS := $(REV2_ECO)/stamps
-REV2_HANDOFF ?= $(REV2_DIR)/handoff
-REV2_LIST := eco/rev2_changes.txt
-REV2_ENV := RESULTS_DIR=$(REV2_RESULTS) REPORTS_DIR=$(REV2_REPORTS) VIEWS_DIR=$(ECO_VIEWS)
-
-.PHONY: rev2 rev2-source rev2-synth rev2-eco rev2-views rev2-signoff rev2-checks rev2-bench
-
-rev2: rev2-synth rev2-eco rev2-views
-
-rev2-source:
-	@mkdir -p $(REV2_DIR)
-	@$(STAMP) $(REV2_DIR)/stamps/source --log $(REV2_DIR)/source.log \
-		--inputs eco/patched_copy.py eco/rev2.patch design.json $(wildcard rtl/* tb/*) \
-		--outputs $(REV2_DIR)/design.json \
-		-- $(PYTHON) eco/patched_copy.py --patch eco/rev2.patch --out $(REV2_SOURCE) --design-out $(REV2_DIR)/design.json
-	@tail -1 $(REV2_DIR)/source.log
-
-rev2-synth: rev2-source
-	@$(MAKE) --no-print-directory synth FLOW_DIR=$(REV2_FLOW) RTL_FILES="$$(echo $(REV2_SOURCE)/rtl/*.sv)"
-
-# the clock arrivals and slacks of every new link on the base, with the list applied in memory, then
-# the ECO stage
-rev2-eco:
-	@mkdir -p $(REV2_REPORTS) $(REV2_LOGS)
-	@for sdc in $(MODE_SDC); do \
-		mode=$$(basename $$sdc .sdc); \
-		$(REV2_ENV) ECO_ODB=$(ECO_ODB) ECO_CHANGES=$(REV2_LIST) SDC_FILE=$$sdc ARRIVALS_REPORT=$(REV2_REPORTS)/arrivals_$$mode.txt \
-			$(STAMP) $(REV2_STAMPS)/1_arrivals_$$mode --log $(REV2_LOGS)/1_arrivals_$$mode.log \
-			--inputs $(ECO_OPEN) eco/arrivals.tcl $(ECO_ODB) $(basename $(ECO_ODB))_slow.spef $(basename $(ECO_ODB))_fast.spef \
-				$(dir $(ECO_ODB))spares.json $(REV2_LIST) \
-			--outputs $(REV2_REPORTS)/arrivals_$$mode.txt -- $(OPENROAD) eco/arrivals.tcl || exit 1; \
-	done
-	@$(MAKE) --no-print-directory eco-apply ECO_DIR=$(REV2_ECO) ECO_LIST=$(REV2_LIST)
-
-# setup and hold in each mode, the worst paths, the picture with the taken spares marked, and the
-# hand-off views, all from revision 2's database
-rev2-views: rev2-eco
-	@for sdc in $(MODE_SDC); do \
-		mode=$$(basename $$sdc .sdc); \
-		$(REV2_ENV) TIMING_ODB=$(REV2_RESULTS)/final.odb TIMING_REPORT=$(REV2_REPORTS)/17_timing_$$mode.txt SDC_FILE=$$sdc \
-			$(STAMP) $(REV2_STAMPS)/17_timing_$$mode --log $(REV2_LOGS)/17_timing_$$mode.log \
-			--inputs $(ECO_OPEN) flow/lib/timing.tcl flow/lib/reports.tcl $(REV2_RESULTS)/final.odb \
-				$(REV2_RESULTS)/final_slow.spef $(REV2_RESULTS)/final_fast.spef \
-			--outputs $(REV2_REPORTS)/17_timing_$$mode.txt -- $(OPENROAD) flow/lib/timing.tcl || exit 1; \
-		grep -E "^(mode|wns|tns|hold|moment|sram)|^clock trees" $(REV2_REPORTS)/17_timing_$$mode.txt; \
-	done
-	@for sdc in $(MODE_SDC); do \
-		mode=$$(basename $$sdc .sdc); \
-		$(REV2_ENV) ECO_ODB=$(REV2_RESULTS)/final.odb ECO_CHANGES=$(REV2_LIST) ARRIVALS_APPLIED=1 SDC_FILE=$$sdc \
-			ARRIVALS_REPORT=$(REV2_REPORTS)/17_links_$$mode.txt $(STAMP) $(REV2_STAMPS)/17_links_$$mode \
-			--log $(REV2_LOGS)/17_links_$$mode.log \
-			--inputs $(ECO_OPEN) eco/arrivals.tcl $(REV2_RESULTS)/final.odb $(REV2_RESULTS)/final_slow.spef \
-				$(REV2_RESULTS)/final_fast.spef $(REV2_LIST) \
-			--outputs $(REV2_REPORTS)/17_links_$$mode.txt -- $(OPENROAD) eco/arrivals.tcl || exit 1; \
-	done
-	@$(REV2_ENV) $(STAMP) $(REV2_STAMPS)/18_worst_paths --log $(REV2_LOGS)/18_worst_paths.log \
-		--inputs $(ECO_OPEN) flow/lib/worst_paths.tcl $(REV2_RESULTS)/final.odb $(REV2_RESULTS)/final_slow.spef \
-		--outputs $(REV2_REPORTS)/18_worst_paths.txt -- $(OPENROAD) flow/lib/worst_paths.tcl
-	@grep "^limits the clock" $(REV2_REPORTS)/18_worst_paths.txt
-	@$(STAMP) $(REV2_STAMPS)/18_gds_png --inputs scripts/layout_png.py $(REV2_RESULTS)/final.gds $(ECO_BASE)/spares.json $(REV2_LIST) \
-		--outputs $(REV2_REPORTS)/arf_rev2.png \
-		-- $(PYTHON_EXE) scripts/layout_png.py $(REV2_RESULTS)/final.gds $(REV2_REPORTS)/arf_rev2.png \
-			--layer-properties $(PLATFORM)/sg13g2.lyp --spares $(ECO_BASE)/spares.json --taken $(REV2_LIST)
-	@mkdir -p $(REV2_HANDOFF)
-	@for corner in slow fast; do \
-		for sdc in $(MODE_SDC); do \
-			mode=$$(basename $$sdc .sdc); \
-			$(REV2_ENV) VIEW_CORNER=$$corner SDC_FILE=$$sdc HANDOFF_DIR=$(REV2_HANDOFF) $(STAMP) $(REV2_STAMPS)/19_sdc_$${mode}_$$corner \
-				--log $(REV2_LOGS)/19_sdc_$${mode}_$$corner.log \
-				--inputs $(ECO_OPEN) flow/lib/handoff_sdc.tcl $(REV2_RESULTS)/final.odb $(REV2_RESULTS)/final_$$corner.spef \
-				--outputs $(REV2_HANDOFF)/$${mode}_$$corner.sdc -- $(OPENROAD) flow/lib/handoff_sdc.tcl || exit 1; \
-		done; \
-		$(REV2_ENV) VIEW_CORNER=$$corner HANDOFF_DIR=$(REV2_HANDOFF) $(STAMP) $(REV2_STAMPS)/19_view_$$corner \
-			--log $(REV2_LOGS)/19_view_$$corner.log \
-			--inputs $(ECO_OPEN) flow/lib/timing_view.tcl $(REV2_RESULTS)/final.odb $(REV2_RESULTS)/final_$$corner.spef \
-				$(REV2_HANDOFF)/$(DESIGN)_func_$$corner.sdc \
-			--outputs $(REV2_HANDOFF)/$(DESIGN)_$$corner.lib -- $(OPENROAD) flow/lib/timing_view.tcl || exit 1; \
-	done
-	@$(REV2_ENV) HANDOFF_DIR=$(REV2_HANDOFF) $(STAMP) $(REV2_STAMPS)/19_abstract --log $(REV2_LOGS)/19_abstract.log \
-		--inputs $(ECO_OPEN) flow/lib/abstract.tcl $(REV2_RESULTS)/final.odb \
-		--outputs $(REV2_HANDOFF)/$(DESIGN).lef -- $(OPENROAD) flow/lib/abstract.tcl
-	@$(REV2_ENV) LOOP_REPORT=$(REV2_HANDOFF)/$(DESIGN)_loop_slow.txt $(STAMP) $(REV2_STAMPS)/19_loop --log $(REV2_LOGS)/19_loop.log \
-		--inputs $(ECO_OPEN) flow/lib/loop_report.tcl $(REV2_RESULTS)/final.odb $(REV2_RESULTS)/final_slow.spef \
-		--outputs $(REV2_HANDOFF)/$(DESIGN)_loop_slow.txt -- $(OPENROAD) flow/lib/loop_report.tcl
-	cp $(REV2_RESULTS)/final.gds $(REV2_HANDOFF)/$(DESIGN).gds
-	cp $(REV2_RESULTS)/final.v $(REV2_HANDOFF)/$(DESIGN).v
-	cp $(REV2_RESULTS)/final_slow.spef $(REV2_HANDOFF)/$(DESIGN)_slow.spef
-	cp $(REV2_RESULTS)/final_fast.spef $(REV2_HANDOFF)/$(DESIGN)_fast.spef
-	cp $(REV2_REPORTS)/17_timing_arf_func.txt $(REV2_HANDOFF)/
-
-# sign-off of revision 2 and the project's own checks on its database. check-util and the stages of
-# check-scan-enable read the base's stage databases, which the ECO stage leaves as they are.
-REV2_CHECKS := CHECK_RESULTS=$(REV2_RESULTS) CHECK_BASE_RESULTS=$(ECO_BASE) CHECK_CHANGES=$(REV2_LIST) \
-	CHECK_SPARES=$(ECO_BASE)/spares.json CHECK_HANDOFF=$(REV2_HANDOFF) CHECKS_DIR=build/checks-rev2
-
-rev2-signoff:
-	signoff run signoff/arf_rev2.toml -D base=$(ECO_BASE) -D rev2=$(REV2_DIR) --out build/signoff/arf_rev2 -j $(SIGNOFF_JOBS)
-
-# the patch applies, and revision 2's bench passes on its RTL
-rev2-bench: rev2-source
-	signoff run signoff/arf_rev2.toml --only lock,design,bench -D rev2=$(REV2_DIR) --out build/signoff/arf_rev2-ci -j $(SIGNOFF_JOBS)
-
-rev2-checks:
-	@failed=""; \
-	for target in checks check-handoff; do \
-		$(MAKE) --no-print-directory $$target $(REV2_CHECKS) || failed="$$failed $$target"; \
-	done; \
-	$(PYTHON) scripts/xprop_check.py --rtl $(REV2_SOURCE)/rtl --out build/xprop-rev2 || failed="$$failed xprop"; \
-	if [ -n "$$failed" ]; then echo "rev2-checks: FAIL$$failed"; exit 1; fi; \
-	echo "rev2-checks: PASS"
-
-# power at the operating rate on revision 2's final netlist, with the sign-off's engine, views and
-# parasitics; revision 2 and that sign-off's power check are made first where the build folder lacks them
-POWER_SIGNOFF ?= build/signoff/arf_rev2
+# power at the operating rate on the final netlist, with the sign-off's engine, views and parasitics;
+# the flow and that sign-off's power check are run first where the build folder lacks them
+POWER_SIGNOFF ?= build/signoff/arf
 POWER_DIR ?= build/power-rate
 
 .PHONY: power-rate power-rate-ci
 power-rate:
-	@test -f $(REV2_RESULTS)/final.v || { $(MAKE) --no-print-directory flow && $(MAKE) --no-print-directory rev2; }
+	@test -f $(RESULTS)/final.v || $(MAKE) --no-print-directory flow
 	@test -f $(POWER_SIGNOFF)/parasitics/typ_1p20V_25C.spef -a -f $(POWER_SIGNOFF)/power/ports.sdc || \
-		signoff run signoff/arf_rev2.toml --only power -D base=$(ECO_BASE) -D rev2=$(REV2_DIR) \
-			--out $(POWER_SIGNOFF) -j $(SIGNOFF_JOBS)
-	$(PYTHON) scripts/power_rate.py measure --netlist $(REV2_RESULTS)/final.v --source $(REV2_SOURCE) \
+		signoff run signoff/arf.toml --only power -D results=$(RESULTS) --out $(POWER_SIGNOFF) -j $(SIGNOFF_JOBS)
+	$(PYTHON) scripts/power_rate.py measure --netlist $(RESULTS)/final.v --source . \
 		--signoff $(POWER_SIGNOFF) --out $(POWER_DIR) --threads $(NUM_THREADS)
 
-# the measurement bench on revision 2's RTL for one frame of each cadence, the breakdown's own test,
-# and the script's bad inputs, each of which must be refused
-power-rate-ci: rev2-source
-	$(PYTHON) scripts/power_rate.py rtl --source $(REV2_SOURCE) --out build/power-rate-ci --frames 1
+# the measurement bench on the RTL for one frame of each cadence, the breakdown's own test, and the
+# script's bad inputs, each of which must be refused
+power-rate-ci:
+	$(PYTHON) scripts/power_rate.py rtl --source . --out build/power-rate-ci --frames 1
 	$(PYTHON) tests/power/test_power_breakdown.py
 	$(PYTHON) scripts/power_rate.py cases --out build/power-rate-cases
 
@@ -470,29 +348,22 @@ handoff: gds timing
 	cp $(RESULTS)/final_fast.spef $(HANDOFF)/$(DESIGN)_fast.spef
 	cp $(REPORTS)/17_timing_arf_func.txt $(HANDOFF)/
 
-# the whole flow from a clean checkout, then sign-off and the project's own checks on the base, and
-# side by side with them revision 2's stage, sign-off and checks on its database. Every part runs even
-# after one of them has failed, and the target fails at the end. Each side's output goes to its log.
+# the whole flow from a clean checkout, then sign-off, the project's own checks and the power at the
+# operating rate on its database. Every part runs even after one of them has failed, and the target
+# fails at the end. The output goes to build/signoff.log.
 signoff: flow handoff
 	@mkdir -p build
 	@( failed=""; \
 	signoff run signoff/arf.toml -D results=$(RESULTS) --out build/signoff/arf -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
-	for target in checks check-handoff xprop; do \
+	for target in checks check-handoff xprop power-rate; do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	echo "$$failed" > build/signoff-base.failed ) > build/signoff-base.log 2>&1 & \
-	( failed=""; \
-	$(MAKE) --no-print-directory rev2 || failed="$$failed rev2"; \
-	$(MAKE) --no-print-directory rev2-signoff || failed="$$failed rev2-signoff"; \
-	$(MAKE) --no-print-directory rev2-checks || failed="$$failed rev2-checks"; \
-	echo "$$failed" > build/signoff-rev2.failed ) > build/signoff-rev2.log 2>&1 & \
-	wait; \
-	grep -h -E "^SIGNOFF |^checks: |^check-handoff|^xprop_check: (PASS|FAIL)|^rev2-checks: |^make.*Error" \
-		build/signoff-base.log build/signoff-rev2.log; \
-	failed="$$(cat build/signoff-base.failed 2>/dev/null || echo ' base')$$(sed 's/ / rev2:/g' build/signoff-rev2.failed 2>/dev/null || echo ' rev2')"; \
+	echo "$$failed" > build/signoff.failed ) > build/signoff.log 2>&1; \
+	grep -h -E "^SIGNOFF |^checks: |^check-handoff|^xprop_check: (PASS|FAIL)|^power_rate|^make.*Error" build/signoff.log; \
+	failed="$$(cat build/signoff.failed 2>/dev/null || echo ' all')"; \
 	failed="$$(echo $$failed)"; \
-	if [ -n "$$failed" ]; then echo "make signoff: FAIL $$failed (build/signoff-base.log, build/signoff-rev2.log)"; exit 1; fi; \
-	echo "make signoff: every part ran; the sign-off verdicts are the SIGNOFF lines above"
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL $$failed (build/signoff.log)"; exit 1; fi; \
+	echo "make signoff: every part ran; the sign-off verdict is the SIGNOFF line above"
 
 picture: detail-place
 	@$(STAMP) $(STAMPS)/8_place_png --inputs scripts/layout_png.py scripts/check_floorplan.py $(RESULTS)/8_place.def \
@@ -542,7 +413,7 @@ VECTOR_CHECK := build/vectors-check
 
 .PHONY: ci model-test vectors-check unit xprop proofs signoff-ci
 
-ci: model-test vectors-check unit xprop proofs signoff-ci rev2-bench power-rate-ci ci-flow
+ci: model-test vectors-check unit xprop proofs signoff-ci power-rate-ci ci-flow
 
 model-test:
 	$(PYTEST) -q tests/test_model.py

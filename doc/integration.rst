@@ -3,8 +3,13 @@ Cottonwood-ARF integration notes
 
 ``arf`` is delivered as a hard macro for the chip's top level. These notes give
 what the top needs to place, power, clock and time it and cannot read from the
-views. Every figure names the run in runs/ that produced it, and the views in
-build/rev2/handoff come from the same run (release-1.3).
+views. Every figure names the run in runs/ that produced it.
+
+These notes describe release 1.3, the delivered release, whose views came from
+run release-1.3 in build/rev2/handoff; release 1.3 and its build are at commit
+396117a. Release 2.0 (revision 3, the power cut at its causes on all layers)
+is in development on main, with revision 2's function in the RTL; its figures
+replace these once it is signed off.
 
 Release 1.3 is revision 2 of the block, made from release 1.2 in metal alone.
 Software tells the revisions apart by ID, which reads 0x41524632 in revision 2
@@ -12,8 +17,7 @@ and 0x41524631 in revision 1 (releases 1.0 to 1.2). Revision 2 adds STATUS bit
 11, SATURATED (W1C), set by every beat of the cleaned stream with bit 63 set
 (interface specification, section Registers). Outline, pins, pin order, macro
 places and supply straps are release 1.2's, and so release 1.0's, so the
-abstract of release 1.3 drops in for theirs. ``make signoff`` also writes the
-base's views to build/handoff.
+abstract of release 1.3 drops in for theirs.
 
 
 Hand-off views

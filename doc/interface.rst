@@ -255,9 +255,11 @@ Bits 1:0 are ignored. Write strobes are honoured per byte. Responses are OKAY
 (00), SLVERR (10) for a refused write, and DECERR (11) for an address that no
 register occupies, whose read data is 0.
 
-The map below is that of revision 2 (release 1.3). Revision 1 (releases 1.0 to
-1.2) differs in two places: ID reads 0x41524631, and STATUS bit 11 is not
-implemented and reads 0. Software tells the revisions apart by ID.
+The map below is that of revision 2, made in metal in release 1.3 and part of
+the RTL from release 2.0, whose ID names the same programming model. Revision 1
+(releases 1.0 to 1.2) differs in two places: ID reads 0x41524631, and STATUS
+bit 11 is not implemented and reads 0. Software tells the revisions apart by
+ID.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -283,7 +285,7 @@ implemented and reads 0. Software tells the revisions apart by ID.
      - 0x0
      - bit 0 TABLE_OPEN (RO), bit 1 BYPASS (RO), bit 2 SYNCED (RO), bit 8
        FRAMING (W1C), bit 9 LAGGING (W1C), bit 10 MASK_LOST (W1C), bit 11
-       SATURATED (W1C, revision 2)
+       SATURATED (W1C, from revision 2)
    * - 0x00C
      - FRAMING_COUNT
      - RO

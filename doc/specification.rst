@@ -716,80 +716,28 @@ drive nothing that repair or timing sees. check-spares holds the final database
 to this plan.
 
 
-Revision 2
-----------
+Saturation status
+-----------------
 
-Revision 2 is release 1.2's database changed in metal alone, with every cell,
-place and lower layer of the base kept. It adds STATUS bit 11, SATURATED, and
-reads 0x41524632 at ID (interface specification, section Registers). The
-cleaned stream is unchanged.
+STATUS bit 11, SATURATED, shows that the cleaned stream handed over a clipped
+sample since software last cleared it, and ID reads 0x41524632 (interface
+specification, section Registers). It follows the pattern of LAGGING and
+MASK_LOST. A clear request register on ``clk_fabric`` in the register file
+takes a write of 1 to STATUS bit 11 (``status_clear`` and write data bit 11)
+for one fabric cycle. On ``clk_core``, an edge register in the output
+formatter samples the request, and the flag's next state is a handed-over
+saturated beat (``out_valid``, ``out_ready`` and ``out_data[63]``) or the held
+flag without a new request (request high, edge register low). Both core
+registers are reset by the core reset, the request register by the fabric
+reset. The cleaned stream is the same with or without the flag.
 
-SATURATED follows the pattern of LAGGING and MASK_LOST. A clear request
-register on ``clk_fabric`` in the register file takes a write of 1 to STATUS
-bit 11 (``status_clear`` and write data bit 11) for one fabric cycle. On
-``clk_core``, an edge register samples the request, and the flag's next state
-is a handed-over saturated beat (``out_valid``, ``out_ready`` and
-``out_data[63]``) or the held flag without a new request (request high, edge
-register low). Both core registers are reset by the core reset, the request
-register by the fabric reset. Bit 11 of the STATUS read word is the flag, and
-the ID's read data bits 0 and 1 are inverted at read address 0x000. The RTL of
-revision 2 is eco/rev2.patch, applied by make to a copy of rtl/ and tb/.
-
-The change takes cells of two clusters, c34 on ``clk_core`` beside the output
-register and c13 on ``clk_fabric`` beside the read data register, and no other
-cell. Each taken clock gate has its enable on its cluster's tie-high, so the
-taken registers load in every cycle in every mode.
-
-.. list-table:: Spare cells of revision 2
-   :header-rows: 1
-
-   * - function
-     - cells
-   * - clear request register, its data (``write_data_q[11]`` inverted, NOR
-       with the inverted ``status_clear``), its clock gate and tie-high
-     - c13: flop_0, xnor2_0, nor2_0, gate_0, tiehi_0
-   * - edge register and flag, the flag's next state (inverter, o21ai,
-       nand3, nand2), their clock gate and tie-high
-     - c34: flop_0, flop_1, inv_0, o21ai_0, nand3_0, nand2_0, gate_0, tiehi_0
-   * - STATUS bit 11 of the read word, a mux on the decoded read address
-     - c13: mux2_0
-   * - ID bits 0 and 1, each an inverter and a NOR or NAND with the decoded
-       read address
-     - c13: inv_0, nor2_1, inv_1, nand2_0
-   * - delay on the flag's output for hold at the read data and scan
-       registers, and on the read path alone
-     - c34: buf_0, buf_1; c13: a21oi_0, a21oi_1
-   * - delay on the request's scan output
-     - c13: buf_0, buf_1
-
-The xnor2 cell of the request's data serves as an inverter with its second
-input on the tie-low, and the a21oi pair as two inverters with both AND inputs
-on it. Scan links pass buffers alone, which check-scan traces. The change list
-in eco/ names every connection.
-
-The spare registers are clocked through their cluster's gate, which hangs on a
-clock leaf and is left out of the tree's balance. In the base they arrive 0.1
-to 0.2 ns before the registers around them at the fast corner (c34 at
-0.838/0.927 ns early/late, c13 at 0.931/1.029 ns, against 1.01/1.12 ns at the
-read data register), so a link from a spare register into a design register
-loses that lead from its hold slack, and metal alone adds no delay cell. The
-arrivals were read from the base before the change list was fixed, with the
-list applied in memory (eco/arrivals.tcl), and the clusters were chosen on
-them. The request register's clock is later than the edge register's, so the
-request reaches the edge register no earlier than the next core edge. The
-flag's output passes two buffers before the read data and scan registers, and
-two inverters more before the read data register, and the request's scan
-output passes two buffers. Every new link meets setup and hold at both corners in both modes with
-the constraints' uncertainty (0.25 ns setup, 0.05 ns hold), on the extracted
-database of the ECO stage.
-
-Each taken register is stitched into a chain of its own clock in metal. The
-edge register and the flag follow ``u_out_fmt.g_entry[7].beat_q[14]`` in chain
-5, ahead of ``u_out_fmt.g_entry[6].beat_q[14]``, and the request register
-follows ``u_axil_regs.read_data_q[29]`` in chain 7, ahead of
-``u_axil_regs.read_data_q[30]``. The ECO stage writes revision 2's chain file,
-the base's chains with each taken register in its place, and check-scan and
-the shift simulation read it.
+History. This function is revision 2 of the block. Release 1.3 made it from
+release 1.2's database in metal alone, on the spare cells, with a patch to
+the RTL and a hand-written change list; that ECO build stays at commit
+396117a, where release 1.3 is rebuilt. From release 2.0 the function is part
+of the RTL, and releases 1.0 to 1.2 (revision 1) read 0x41524631 at ID and 0
+at bit 11. The ECO stage and its rehearsal stay in the flow for changes after
+tape-out.
 
 
 RTL freeze

@@ -63,6 +63,7 @@ module arf #(
   logic            clear_framing;
   logic            clear_lagging;
   logic            clear_mask_lost;
+  logic            clear_saturated;
   logic            core_fit_idle;
   logic            core_bypass_ack;
   logic            status_bypass;
@@ -70,6 +71,7 @@ module arf #(
   logic            status_framing;
   logic            status_lagging;
   logic            status_mask_lost;
+  logic            status_saturated;
   logic [15:0]     framing_count;
   logic [4:0]      lag_now;
   logic [4:0]      lag_max;
@@ -329,7 +331,9 @@ module arf #(
     .credit_available(credit_available),
     .out_valid(out_valid),
     .out_ready(out_ready),
-    .out_data(out_data)
+    .out_data(out_data),
+    .clear_saturated(clear_saturated),
+    .status_saturated(status_saturated)
   );
 
   // stimulus bus
@@ -372,6 +376,7 @@ module arf #(
     .clear_framing(clear_framing),
     .clear_lagging(clear_lagging),
     .clear_mask_lost(clear_mask_lost),
+    .clear_saturated(clear_saturated),
     .core_fit_idle(core_fit_idle),
     .core_bypass_ack(core_bypass_ack),
     .status_bypass(status_bypass),
@@ -379,6 +384,7 @@ module arf #(
     .status_framing(status_framing),
     .status_lagging(status_lagging),
     .status_mask_lost(status_mask_lost),
+    .status_saturated(status_saturated),
     .framing_count(framing_count),
     .lag_now(lag_now),
     .lag_max(lag_max),

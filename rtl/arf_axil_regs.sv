@@ -29,6 +29,7 @@ module arf_axil_regs (
   output logic          clear_framing,
   output logic          clear_lagging,
   output logic          clear_mask_lost,
+  output logic          clear_saturated,
 
   input  logic          core_fit_idle,
   input  logic          core_bypass_ack,
@@ -37,6 +38,7 @@ module arf_axil_regs (
   input  logic          status_framing,
   input  logic          status_lagging,
   input  logic          status_mask_lost,
+  input  logic          status_saturated,
   input  logic [15:0]   framing_count,
   input  logic [4:0]    lag_now,
   input  logic [4:0]    lag_max,
@@ -48,7 +50,7 @@ module arf_axil_regs (
   localparam logic [1:0]  RESP_OKAY = 2'b00;
   localparam logic [1:0]  RESP_SLVERR = 2'b10;
   localparam logic [1:0]  RESP_DECERR = 2'b11;
-  localparam logic [31:0] ID_VALUE = 32'h4152_4631;
+  localparam logic [31:0] ID_VALUE = 32'h4152_4632;
   localparam logic [1:0]  CTRL_DEFAULT = 2'b11;
   localparam logic [5:0]  BLANK_LEN_DEFAULT = 6'd16;
 
@@ -208,10 +210,12 @@ module arf_axil_regs (
       clear_framing <= 1'b0;
       clear_lagging <= 1'b0;
       clear_mask_lost <= 1'b0;
+      clear_saturated <= 1'b0;
     end else begin
       clear_framing <= status_clear & write_data_q[8];
       clear_lagging <= status_clear & write_data_q[9];
       clear_mask_lost <= status_clear & write_data_q[10];
+      clear_saturated <= status_clear & write_data_q[11];
     end
   end
 
@@ -346,7 +350,7 @@ module arf_axil_regs (
       case (read_address_q)
         WORD_ID: read_word = ID_VALUE;
         WORD_CTRL: read_word = {30'd0, ctrl_blank_en, ctrl_fit_en};
-        WORD_STATUS: read_word = {21'd0, status_mask_lost, status_lagging, status_framing, 5'd0, status_synced, status_bypass, table_open};
+        WORD_STATUS: read_word = {20'd0, status_saturated, status_mask_lost, status_lagging, status_framing, 5'd0, status_synced, status_bypass, table_open};
         WORD_FRAMING_COUNT: read_word = {16'd0, framing_count};
         WORD_LAG: read_word = {19'd0, lag_max, 3'd0, lag_now};
         WORD_TICK: read_word = {16'd0, tick};

@@ -20,7 +20,10 @@ module arf_out_fmt #(
 
   output logic        out_valid,
   input  logic        out_ready,
-  output logic [63:0] out_data
+  output logic [63:0] out_data,
+
+  input  logic        clear_saturated,
+  output logic        status_saturated
 );
 
   // pointers and counts are four bits, which holds a depth of up to 15
@@ -40,6 +43,8 @@ module arf_out_fmt #(
   logic                    return_q;
   logic [COUNT_BITS-1:0]   owed_q;
   logic [COUNT_BITS-1:0]   owed_next;
+  logic                    saturated_q;
+  logic                    clear_saturated_seen_q;
 
   // beat tagging
   assign beat = {in_saturated, in_off_center, in_blanked, in_code, in_tick, in_channel, in_raw, in_clean};
@@ -125,6 +130,20 @@ module arf_out_fmt #(
       owed_q <= owed_next;
     end
   end
+
+  // saturated beat status
+  // the clear request is a one-cycle pulse on clk_fabric, so it is taken on its first core cycle only
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      saturated_q <= 1'b0;
+      clear_saturated_seen_q <= 1'b0;
+    end else begin
+      clear_saturated_seen_q <= clear_saturated;
+      saturated_q <= (out_valid_q & out_ready & out_data_q[63]) | (saturated_q & ~(clear_saturated & ~clear_saturated_seen_q));
+    end
+  end
+
+  assign status_saturated = saturated_q;
 
 `ifndef SYNTHESIS
   // assertions judge nothing before the first reset, because the power-up state is arbitrary

@@ -379,8 +379,10 @@ def read_netlist(path, cells):
 
 
 def read_taken_spares(path):
-    """Spare instances that a change list joins to a net."""
+    """Spare instances that a change list joins to a net; none without a change list."""
     taken = set()
+    if path is None:
+        return taken
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         words = line.split()
         if not words or words[0].startswith("#"):

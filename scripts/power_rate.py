@@ -65,7 +65,7 @@ def verilator(top, sources, folder, threads, include=(), timeout=1800):
 
 
 def rtl_sources(source):
-    """The design's files, in design.json's order, from a patched copy of rtl/."""
+    """The design's files, in design.json's order, from the rtl/ folder under source."""
     design = json.loads(require(ROOT / "design.json", "design description").read_text())
     rtl = Path(source) / "rtl"
     return [rtl / Path(name).name for name in design["files"]], [rtl]
@@ -324,7 +324,8 @@ def main():
     sub = parser.add_subparsers(dest="command", required=True)
     measure = sub.add_parser("measure")
     measure.add_argument("--netlist", type=Path, required=True)
-    measure.add_argument("--source", type=Path, required=True, help="the patched design's copy")
+    measure.add_argument("--source", type=Path, required=True, help="the folder that holds the design's rtl/ and tb/")
+    measure.add_argument("--changes", type=Path, help="the change list of a metal-only ECO on the netlist, if any")
     measure.add_argument("--signoff", type=Path, required=True, help="the sign-off's output of this design")
     measure.add_argument("--out", type=Path, required=True)
     measure.add_argument("--threads", type=int, default=8)
@@ -468,7 +469,7 @@ def measure_netlist(args):
         }
 
     # the breakdown tables, and in idle no switching power on a silent gated leaf net
-    design = power_breakdown.load_design(args.netlist, ROOT / "eco" / "rev2_changes.txt")
+    design = power_breakdown.load_design(args.netlist, args.changes)
     traced = set(design.network.level)
     engine_clock = {name for name in clock_set if name not in masters}
     if traced != engine_clock:

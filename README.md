@@ -12,6 +12,20 @@ pattern bus through three register stages.
 
 <img src="runs/arf-small.png" width="420" alt="routed arf, revision 2, spare clusters in red and the taken spares in blue">
 
+## State of main
+
+Main holds release 2.0 in development: revision 3, the power cut at its causes
+on all layers, on release 1.0's outline, pins and pin order. Revision 2's
+function (STATUS.SATURATED and ID 0x41524632) is now part of rtl/, and tb/ is
+revision 2's bench, equal to the locked one. The power changes, revision 3's
+database and its sign-off are not done yet, so every figure below is release
+1.3's, from the runs it names on release 1.3's database; `make signoff` on main
+builds revision 3 from rtl/ and has not been run on it. Release 1.3 and
+revision 2's ECO build (`make rev2`, its patch, change list and sign-off
+configuration) are at commit 396117a.
+
+## Release 1.3 (delivered)
+
 Release 1.3 is revision 2 of the block, made from release 1.2 in metal
 alone. It adds STATUS bit 11, SATURATED, which shows that the cleaned stream
 handed over a clipped sample since software last cleared it, and reads
@@ -91,7 +105,7 @@ corrected power is 55.63 mW against the 44.0 mW budget: clock 12.93 mW,
 sequential 14.53 mW, combinational 8.79 mW, SRAMs 19.38 mW, leakage 0.015 mW
 (run power-rate, finding R17). Every published power figure since release 1.0
 was low in the same way. The command's figure is judged against no locked
-limit, so nothing fails in its run. signoff/arf_rev2_power.toml adds the
+limit, so nothing fails in its run. signoff/arf_rev2_power.toml (commit 396117a) adds the
 difference to each SRAM copy, and `signoff run ... --only power,ir` on it gives
 55.64 mW and the same 0.15% drop. At the operating rate the block draws 16.70
 mW averaged over a frame, 12.67 mW in idle and 63.64 mW at peak
@@ -106,7 +120,7 @@ and the command counts them as added once they drive a net. frozen passes with
 the base layers, pins, pin order and outline unchanged, and the ECO stage's own
 comparison of every instance's master, place, orientation and status before
 and after finds no difference (instances_changed 0). That comparison stands in,
-and the row `arf_rev2:goals:cells_added` in signoff/pending gives the reason.
+and the row `arf_rev2:goals:cells_added` in signoff/pending at commit 396117a gives the reason.
 `signoff run --release` on revision 2 passes 30 checks, the lock among them,
 and fails on goals alone, which a release run does not leave open.
 
@@ -137,9 +151,9 @@ qualified on reset, simulation only), R3 (the blanking cycle count's reset,
 the next-frame term of a staged burst's readiness and the ring writer's
 two-frames-ahead arm removed, each by a proof) and R7 (the fit unit's constant
 register bits folded into the RTL). The sizes of the release are in the
-specification, section RTL freeze. Revision 2's change is eco/rev2.patch,
-applied to a copy in the build folder, and rtl/ and tb/ stay those of release
-1.2, so that `make signoff` rebuilds the base unchanged.
+specification, section RTL freeze. In release 1.3 revision 2's change was a
+patch applied to a copy in the build folder; on main it is part of rtl/ and
+tb/ (the fold of revision 2 for revision 3).
 
 Open, each with its reason:
 
@@ -171,8 +185,10 @@ Open, each with its reason:
 - Glitch power is not in the power figures, because the activity comes from a
   simulation without cell delays.
 - The timing models carry no OCV derate. The top applies its own.
-- Revision 2's goal of no added cell, which the command reads as 2 (see
-  Status). The ECO stage's own comparison of every instance stands in.
+- Release 1.3's revision 2: the goal of no added cell, which the command reads
+  as 2 (see Status). The ECO stage's own comparison of every instance stands
+  in. The configuration and its pending row are at commit 396117a; main has
+  no revision 2 configuration.
 
 ## Known weaknesses
 
@@ -239,17 +255,15 @@ Open, each with its reason:
 
 | command | what it does |
 |---|---|
-| `make ci` | model tests, vector check, unit benches, X check, proofs, `signoff run --only lock,design,bench,mutants,coverage`, revision 2's patch and bench (`make rev2-bench`), the power measurement bench on revision 2's RTL with the power script's bad inputs (`make power-rate-ci`), the flow through global placement with its checks, and `signoff run --early` |
+| `make ci` | model tests, vector check, unit benches, X check, proofs, `signoff run --only lock,design,bench,mutants,coverage`, the power measurement bench on the RTL with the power script's bad inputs (`make power-rate-ci`), the flow through global placement with its checks, and `signoff run --early` |
 | `make flow` | synthesis to GDS in build/flow/arf, with timing at both corners and the worst path of each path group |
 | `make checks` | the project's own checks on the final database, the scan enable network with `scan_en` free among them |
 | `make tree-power` | the tree stage's power at the typical corner with the workload activity of a sign-off run, to judge a tree before routing |
 | `make frozen-def` | pins, rows, outline and macros of a final database, the start of the next release's frozen check |
 | `make handoff` | in build/handoff: GDS, LEF, netlist, both SPEF corners, Liberty views of both corners with their supply pins, an SDC per mode and corner with every value resolved, and the moment loop's slack report |
 | `make check-handoff` | the hand-off views against each other and, through their SDCs, against the project's constraints on the final database |
-| `make signoff` | the flow from a clean checkout and the hand-off views of release 1.2, then side by side `signoff run` whole with the project's own checks on that base, and revision 2's ECO, views, `signoff run signoff/arf_rev2.toml` whole and own checks on its database; every part runs, each side logs to build/signoff-base.log and build/signoff-rev2.log, and the target fails at the end if one failed |
-| `make rev2` | revision 2 on the final database (ECO_BASE): eco/rev2.patch applied to a copy of the design and bench in build/rev2/source and synthesized, the new links' arrivals on the base, the ECO stage with eco/rev2_changes.txt, timing per mode, the links' slacks, the worst paths, the picture with the taken spares and the hand-off views in build/rev2/handoff |
-| `make power-rate` | power at the operating rate on revision 2's final netlist: the measurement bench in both cadences and the sign-off workload in gate simulation, every window's power with the sign-off's engine, views and parasitics (POWER_SIGNOFF, default build/signoff/arf_rev2, made with `signoff run --only power` where it is missing), the SRAM clock energy by enable state, and the tables by unit and clock level in build/power-rate |
-| `make rev2-signoff`, `make rev2-checks` | revision 2's sign-off, and the own checks, hand-off check and X check on its database and patched RTL |
+| `make signoff` | the flow from a clean checkout and the hand-off views, then `signoff run` whole, the project's own checks, the hand-off check, the X check and `make power-rate` on that database; every part runs, the output goes to build/signoff.log, and the target fails at the end if one failed |
+| `make power-rate` | power at the operating rate on the final netlist: the measurement bench in both cadences and the sign-off workload in gate simulation, every window's power with the sign-off's engine, views and parasitics (POWER_SIGNOFF, default build/signoff/arf, made with `signoff run --only power` where it is missing), the SRAM clock energy by enable state, and the tables by unit and clock level in build/power-rate |
 | `make proofs` | the proofs in formal/, each of which must pass while its reachable copy fails |
 | `make check-cases`, `make check-handoff-cases` | the own checks on deliberately bad inputs, each of which must fail for its reason |
 | `make eco-rehearsal` | the metal-only ECO stage with the rehearsal's change list on a routed database (ECO_BASE), into build/eco-rehearsal, with extraction, timing before and after, and the GDS; `signoff run signoff/arf_eco.toml` signs it off |
@@ -257,8 +271,8 @@ Open, each with its reason:
 | `make eco-cases` | bad change lists, each of which the ECO stage must refuse for its reason |
 | `python3 model/gen_vectors.py` | regenerates the bench vectors in tests/cases |
 
-Release 1.3 and its base are rebuilt by `make signoff` at the release commit.
-Release 1.2 alone is rebuilt by `git checkout 24acc14` and `make signoff`,
+Release 1.3 and its base are rebuilt by `git checkout 396117a` and `make
+signoff`. Release 1.2 alone is rebuilt by `git checkout 24acc14` and `make signoff`,
 release 1.1 by `git checkout 8969a15` and `make signoff`, and release 1.0 by
 `git checkout 46455ef` and `make signoff` (its database came from commit
 0982323, which differs only in documents and runs/).
