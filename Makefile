@@ -413,7 +413,7 @@ VECTOR_CHECK := build/vectors-check
 
 .PHONY: ci model-test vectors-check unit xprop proofs signoff-ci
 
-ci: model-test vectors-check unit xprop proofs signoff-ci power-rate-ci ci-flow
+ci: model-test vectors-check unit xprop proofs saturated-mutants signoff-ci power-rate-ci ci-flow
 
 model-test:
 	$(PYTEST) -q tests/test_model.py
@@ -437,6 +437,14 @@ xprop:
 # each proof in formal/ must pass, and its reachable copy must fail
 proofs:
 	$(PYTHON) scripts/run_proofs.py --work build/proofs
+
+# the saturation status mutants, each of which the bench must catch, and the runner's bad inputs
+MUTANT_JOBS ?= 8
+
+.PHONY: saturated-mutants
+saturated-mutants:
+	$(PYTHON) scripts/run_mutants.py --mutants tests/mutants/saturated.toml --cases --cores $(MUTANT_JOBS) --jobs $(MUTANT_JOBS) \
+		--out build/saturated-mutants
 
 signoff-ci:
 	signoff run signoff/arf.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci
