@@ -306,6 +306,30 @@ power-rate-ci:
 	$(PYTHON) tests/power/test_power_breakdown.py
 	$(PYTHON) scripts/power_rate.py cases --out build/power-rate-cases
 
+# power before routing: the measurement bench for one frame and the idle window on the synthesis
+# netlist without wires, or on the tree stage with wires estimated from its placement, each window
+# with the engine at the typical corner, and the idle list
+POWER_STAGE_DIR ?= build/power-stage
+
+.PHONY: power-synth power-tree power-idle-case
+power-synth: synth
+	$(PYTHON) scripts/power_rate.py stage --netlist $(RESULTS)/1_synth.v --source . --out $(POWER_STAGE_DIR)/synth \
+		--threads $(NUM_THREADS)
+
+power-tree: cts
+	@mkdir -p $(POWER_STAGE_DIR)/tree
+	@STAGE_ODB=$(RESULTS)/10_cts.odb STAGE_NETLIST=$(POWER_STAGE_DIR)/tree/10_cts.v $(OPENROAD) scripts/stage_netlist.tcl \
+		> $(POWER_STAGE_DIR)/tree/netlist.log 2>&1 || { tail -3 $(POWER_STAGE_DIR)/tree/netlist.log; exit 1; }
+	$(PYTHON) scripts/power_rate.py stage --netlist $(POWER_STAGE_DIR)/tree/10_cts.v --odb $(RESULTS)/10_cts.odb \
+		--source . --out $(POWER_STAGE_DIR)/tree --threads $(NUM_THREADS)
+
+# a clock gate of the synthesis netlist held open changes no output, so the idle list must refuse it
+POWER_IDLE_CASE_DIR ?= build/power-idle-case
+
+power-idle-case: synth
+	$(PYTHON) scripts/power_rate.py idle-case --netlist $(RESULTS)/1_synth.v --out $(POWER_IDLE_CASE_DIR) \
+		--threads $(NUM_THREADS)
+
 # change lists that the ECO stage must refuse, each for its own reason, and one that it must accept
 .PHONY: eco-cases
 eco-cases:
@@ -378,7 +402,7 @@ ir-estimate: detail-place
 	@grep -E "^(Net|Worstcase IR drop|Percentage drop)" $(LOGS)/9_ir.log
 
 # synthesis through global placement, held to the flow's checks and to the early sign-off
-ci-flow: flow-checks check-floorplan early-signoff spares
+ci-flow: flow-checks check-floorplan early-signoff spares power-idle-case
 
 flow-checks: global-place
 	@for sdc in $(MODE_SDC); do \

@@ -211,6 +211,7 @@ class Netlist:
 Instance = namedtuple("Instance", "name master cell pins")
 
 STATEMENT = re.compile(r"(?:\\\S*\s|[^;\\])*;")
+NOTE = re.compile(r"^[ \t]*(?:\(\*.*?\*\)|/\*.*?\*/)", re.S | re.M)
 IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*)"
 MODULE = re.compile(rf"module\s+({IDENTIFIER})\s*\((.*)\)\Z", re.S)
 DECLARATION = re.compile(r"(input|output|inout|wire)\s*(?:\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*(.*)\Z", re.S)
@@ -261,7 +262,8 @@ def read_netlist(path, cells):
     path = Path(path)
     if not path.is_file():
         raise BreakdownError(f"netlist {path} not found")
-    text = path.read_text()
+    # a synthesis netlist carries comments and attributes; their line breaks are kept for the error lines
+    text = NOTE.sub(lambda match: "\n" * match[0].count("\n"), path.read_text())
 
     def where(offset):
         return f"{path}:{text.count(chr(10), 0, offset) + 1}"
@@ -960,6 +962,69 @@ def idle_check(design, activity, power):
         if toggles[net] == 0 and power[driver].switching > IDLE_SWITCHING_W:
             offenders.append((driver, net, power[driver].switching))
     return offenders, sum(watts for _, _, watts in offenders)
+
+
+# registers whose clock runs in idle, against the committed list
+
+IdleLine = namedtuple("IdleLine", "number pattern reason expression")
+IdleClocks = namedtuple("IdleClocks", "window running listed unlisted unused")
+IDLE_PATTERN = re.compile(r"[\w.\[\]$*?]+")
+
+
+def read_idle_list(path):
+    """Lines of an idle list in file order: a pattern over register and SRAM instance names, then its reason.
+    In a pattern * stands for any run of characters and ? for one; brackets and dots are plain characters."""
+    lines = []
+    patterns = {}
+    for number, text in enumerate(Path(path).read_text().splitlines(), 1):
+        words = text.split(None, 1)
+        if not words or words[0].startswith("#"):
+            continue
+        pattern = words[0]
+        if not IDLE_PATTERN.fullmatch(pattern):
+            raise BreakdownError(f"{path}:{number}: '{pattern}' is not a pattern over plain instance names")
+        if len(words) < 2:
+            raise BreakdownError(f"{path}:{number}: {pattern} has no reason")
+        if pattern in patterns:
+            raise BreakdownError(f"{path}:{number}: {pattern} is already on line {patterns[pattern]}")
+        patterns[pattern] = number
+        expression = re.compile("".join(".*" if part == "*" else "." if part == "?" else re.escape(part)
+                                        for part in re.split(r"([*?])", pattern)))
+        lines.append(IdleLine(number, pattern, words[1].strip(), expression))
+    return lines
+
+
+def idle_clocks(design, activity, lines):
+    """Register, latch and SRAM instances whose clock pin toggled in the window, each under the first list line
+    that matches its name. The running instances that no line matches are returned with the gate copy above
+    them (None on an ungated net), and the lines that match none with their own numbers."""
+    network = design.network
+    toggles = required_toggles(design, activity, {sink.net for sink in network.sinks})
+    running = {}
+    for sink in network.sinks:
+        if toggles[sink.net]:
+            running.setdefault(sink.instance, sink.gate)
+    listed = {line.number: [] for line in lines}
+    unlisted = []
+    for name in sorted(running):
+        line = next((line for line in lines if line.expression.fullmatch(name)), None)
+        if line is None:
+            unlisted.append((name, running[name]))
+        else:
+            listed[line.number].append(name)
+    unused = [line for line in lines if not listed[line.number]]
+    return IdleClocks(activity.window, sorted(running), listed, unlisted, unused)
+
+
+def idle_clock_table(result, lines):
+    rows = [[line.number, line.pattern, len(result.listed[line.number]), line.reason] for line in lines]
+    for name, gate in result.unlisted[:LISTED]:
+        rows.append(["none", name, 1, f"not listed, below {gate}" if gate else "not listed, on an ungated net"])
+    if len(result.unlisted) > LISTED:
+        rows.append(["none", f"and {len(result.unlisted) - LISTED} more", len(result.unlisted) - LISTED, "not listed"])
+    rows.append(["sum", "", len(result.running), ""])
+    return Table(f"Registers and SRAMs whose clock ran in window {result.window}, by line of the idle list",
+                 ["line", "pattern", "running", "reason"], rows)
 
 
 # output

@@ -22,7 +22,7 @@ def net_names(lines):
         if line.startswith("module "):
             if inside:
                 raise ProbeError(f"line {number}: a second module; the netlist must be flat")
-            inside = line.split()[1] == "arf"
+            inside = re.match(r"module\s+\\?([\w$]+)", line).group(1) == "arf"
             continue
         if not inside:
             continue

@@ -9,6 +9,7 @@ import os
 import re
 import shutil
 import sys
+import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -30,6 +31,22 @@ SRAM_MASTERS = ("RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_b
 
 # windows that each bench run must give, with their shortest length in core cycles
 BENCH_WINDOWS = {"rate": 2 * FRAME_CYCLES, "idle": 2 * TICK_CYCLES}
+IDLE_LIST = POWER / "idle_clocks.txt"
+LISTED_UNLISTED = 8
+
+# a stage run needs one measured frame and the idle window after it, so one cadence and one frame.
+# The bench measures from frame 3 on.
+STAGE_PLUSARGS = ["+cadence=burst", "+seed=1", "+verilator+seed+1", "+verilator+rand+reset+2", "+frames=1"]
+STAGE_WINDOWS = {"idle": "idle", "frame": "frame3", "peak": "peak3"}
+
+# the functional mode's drive and load, which the sign-off's port file gives port by port
+PORTS_SDC = ("set_driving_cell -lib_cell sg13g2_buf_4 -pin X -input_transition_rise 0 -input_transition_fall 0 "
+             "[all_inputs]\nset_load -pin_load 0.020 [all_outputs]\n")
+MODE_SDC = ROOT / "constraints" / "arf_func.sdc"
+
+# the enable pin of the kit's clock gate, which the idle case ties high
+GATE_ENABLE = "GATE"
+IDLE_CASE_GATE = "u_fit.u_total_gate.u_cell"
 
 # set by --reuse: builds, runs and engine results already in the output folder are taken as they are
 REUSE = False
@@ -319,6 +336,311 @@ def check_bench_log(log):
     return text
 
 
+def probe(netlist, out):
+    """The netlist with the activity probe, as arf_probe.v in out, and its net list."""
+    nets_path = Path(out) / "nets.tsv"
+    if not (REUSE and (Path(out) / "arf_probe.v").is_file()):
+        run([sys.executable, ROOT / "scripts" / "power_probe.py", netlist, "--out", Path(out) / "arf_probe.v",
+             "--nets", nets_path], Path(out) / "probe.log", 600)
+    return nets_path
+
+
+def engine_clock_cells(views, out):
+    """The engine's clock group: every cell with a clock on an output that is not held constant."""
+    clock_cells = Path(out) / "clock_cells.txt"
+    if not (REUSE and clock_cells.is_file()):
+        openroad(ROOT / "scripts" / "power_rate.tcl", Path(out) / "clock_cells.log", 1800, "1",
+                 **views, POWER_MODE_SDC=MODE_SDC, POWER_OUT=clock_cells)
+    return set(require(clock_cells, "clock network list").read_text().split())
+
+
+def netlist_masters(netlist):
+    masters = {}
+    for line in Path(netlist).read_text().splitlines():
+        match = re.match(r"\s*(RM_IHPSG13_\w+)\s+\\?(\S+)", line)
+        if match:
+            masters[match.group(2)] = match.group(1)
+    return masters
+
+
+def sram_energies(libraries):
+    energies = {}
+    for library in libraries:
+        master = re.search(r"\bcell\s*\(\s*\"?(\w+)", Path(library).read_text()).group(1)
+        energies[master] = sram_clock_energies(library)
+    return energies
+
+
+def check_clock_network(design, clock_set, masters):
+    traced = set(design.network.level)
+    engine_clock = {name for name in clock_set if name not in masters}
+    if traced != engine_clock:
+        raise PowerFailed(f"the traced clock network and the engine's differ: {len(traced - engine_clock)} cells only "
+                          f"traced ({sorted(traced - engine_clock)[:3]}), {len(engine_clock - traced)} only the "
+                          f"engine's ({sorted(engine_clock - traced)[:3]})")
+
+
+# registers whose clock runs in idle
+
+def report_idle_clocks(result, lines, list_path, key, shown=None):
+    """Prints the running registers by line of the list, or one line where the list takes the same ones as in an
+    earlier window (shown, as key and result); returns the failure for registers on no line, or None."""
+    list_path = Path(list_path).absolute()
+    if list_path.is_relative_to(ROOT):
+        list_path = list_path.relative_to(ROOT)
+    print(f"power_rate idle clocks, {key}: {len(result.running)} registers and SRAMs clocked, "
+          f"{len(lines) - len(result.unused)} of {len(lines)} lines of {list_path} in use")
+    if shown is not None and shown[1].listed == result.listed:
+        print(f"  the list takes the same registers as in {shown[0]}")
+    else:
+        for line in lines:
+            count = len(result.listed[line.number])
+            if count:
+                print(f"  {count:5d}  {line.pattern:<50} {line.reason}")
+    for line in result.unused:
+        print(f"power_rate idle clocks, {key}: note: line {line.number} ({line.pattern}) matches no running register")
+    if not result.unlisted:
+        return None
+    names = ", ".join(f"{name} ({f'below {gate}' if gate else 'ungated'})"
+                      for name, gate in result.unlisted[:LISTED_UNLISTED])
+    more = f" and {len(result.unlisted) - LISTED_UNLISTED} more" if len(result.unlisted) > LISTED_UNLISTED else ""
+    return (f"{key}: {len(result.unlisted)} registers whose clock runs in idle are on no line of {list_path}: "
+            f"{names}{more}")
+
+
+def write_idle_clocks(result, lines, stem):
+    """Every running register with its list line, and the table by line."""
+    patterns = {line.number: line.pattern for line in lines}
+    rows = [f"{name}\t{number}\t{patterns[number]}\n" for number, names in result.listed.items() for name in names]
+    rows += [f"{name}\tnone\t{f'below {gate}' if gate else 'ungated'}\n" for name, gate in result.unlisted]
+    Path(f"{stem}.tsv").write_text("instance\tline\tpattern\n" + "".join(sorted(rows)))
+    power_breakdown.write_rst([power_breakdown.idle_clock_table(result, lines)], f"{stem}.rst")
+
+
+def idle_clock_summary(result, lines):
+    return {"running": len(result.running),
+            "lines": {line.pattern: len(result.listed[line.number]) for line in lines},
+            "unlisted": [name for name, _ in result.unlisted],
+            "unused_lines": [line.pattern for line in result.unused]}
+
+
+# power at a stage before routing
+
+def stage_views(args, out):
+    """The kit's typical views, and the engine's inputs for a stage: the netlist or the placed database, and the
+    port loads and drives."""
+    libraries = [platform_lib("sg13g2_stdcell_typ_1p20V_25C.lib"),
+                 *(platform_lib(f"{master}_typ_1p20V_25C.lib") for master in SRAM_MASTERS)]
+    ports = args.ports_sdc
+    if ports is None:
+        ports = out / "ports.sdc"
+        ports.write_text(PORTS_SDC)
+    views = {"POWER_LIBS": " ".join(map(str, libraries)), "POWER_PORTS_SDC": str(require(ports, "port loads"))}
+    if args.odb:
+        views.update(POWER_ODB=str(require(args.odb, "stage database")))
+        return libraries, views
+    lef = libraries[0].parent.parent / "lef"
+    lefs = [lef / "sg13g2_tech.lef", lef / "sg13g2_stdcell.lef", *(lef / f"{master}.lef" for master in SRAM_MASTERS)]
+    views.update(POWER_LEFS=" ".join(str(require(path, "LEF")) for path in lefs), POWER_NETLIST=str(args.netlist))
+    return libraries, views
+
+
+def estimated_parasitics(views, out):
+    """The placed stage's wires, estimated once for every window."""
+    spef = Path(out) / "estimated.spef"
+    if not (REUSE and spef.is_file()):
+        spef.unlink(missing_ok=True)
+        openroad(ROOT / "scripts" / "power_rate.tcl", Path(out) / "estimate.log", 1800, "1", **views,
+                 POWER_MODE_SDC=MODE_SDC, POWER_ESTIMATE_SPEF=spef, POWER_OUT=spef)
+    return require(spef, "estimated parasitics")
+
+
+def stage_windows(folder, nets):
+    """The idle window and the measured frame's whole and peak windows of a stage run."""
+    found = {name: read_activity(folder / f"{window}.tsv", nets) for name, window in STAGE_WINDOWS.items()}
+    if found["idle"]["duration_ns"] < BENCH_WINDOWS["idle"] * CORE_NS * 0.999:
+        raise PowerFailed(f"the idle window lasts {found['idle']['duration_ns']:.0f} ns, under "
+                          f"{BENCH_WINDOWS['idle']} cycles")
+    if abs(found["frame"]["duration_ns"] - FRAME_CYCLES * CORE_NS) > CORE_NS:
+        raise PowerFailed(f"the frame window lasts {found['frame']['duration_ns']:.0f} ns, not {FRAME_CYCLES} cycles")
+    return found
+
+
+def measure_stage(args):
+    started = time.monotonic()
+    out = args.out
+    out.mkdir(parents=True, exist_ok=True)
+    idle_lines = power_breakdown.read_idle_list(args.idle_list)
+    bench = args.source / "tests" / "power"
+    libraries, views = stage_views(args, out)
+
+    # the probed netlist and its simulator, the engine's clock group and the traced design alongside
+    nets_path = probe(args.netlist, out)
+    nets = net_list(nets_path)
+    sources = [CLOCK_GATE_MODEL, cell_models(out), *kit_models(), out / "arf_probe.v",
+               bench / "arf_power_sram_count.sv", bench / "arf_power_tb.sv", bench / "activity.cpp"]
+    with concurrent.futures.ThreadPoolExecutor(4) as pool:
+        sessions = 3 if args.odb else 2
+        built = pool.submit(verilator, "arf_power_tb", sources, out / "build", max(1, args.threads - sessions))
+        clocks = pool.submit(engine_clock_cells, views, out)
+        loaded = pool.submit(power_breakdown.load_design, args.netlist, None)
+        estimated = pool.submit(estimated_parasitics, views, out) if args.odb else None
+        binary, clock_set, design = built.result(), clocks.result(), loaded.result()
+        window_views = dict(views, POWER_SPEF=str(estimated.result())) if estimated else views
+    masters = netlist_masters(args.netlist)
+    check_clock_network(design, clock_set, masters)
+    prepared = time.monotonic()
+
+    folder, text = run_bench(binary, STAGE_PLUSARGS, out / "run", nets_path)
+    (out / "run.figures.txt").write_text(
+        "".join(line + "\n" for line in text.splitlines() if line.startswith(("FIGURE", "WINDOW", "BENCH"))))
+    windows = stage_windows(folder, nets)
+    simulated = time.monotonic()
+
+    # the idle list first, since it needs no engine
+    idle_activity = power_breakdown.read_activity(windows["idle"]["path"])
+    result = power_breakdown.idle_clocks(design, idle_activity, idle_lines)
+    write_idle_clocks(result, idle_lines, out / "idle.clocks")
+    failures = []
+    failure = report_idle_clocks(result, idle_lines, args.idle_list, "idle")
+    if failure:
+        failures.append(failure)
+
+    # each window's power, with the SRAM clock energy by count
+    engine_out = out / "engine"
+    engine_out.mkdir(exist_ok=True)
+    with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
+        submitted = {name: pool.submit(engine, activity, engine_out / name, window_views)
+                     for name, activity in windows.items()}
+        results = {name: future.result() for name, future in submitted.items()}
+    energies = sram_energies(libraries[1:])
+    sequential = sequential_cells(libraries[0])
+    summary = {"netlist": str(args.netlist), "odb": str(args.odb) if args.odb else None,
+               "parasitics": "estimated from placement" if args.odb else "none", "windows": {}}
+    for name, activity in windows.items():
+        counted = sram_count(activity["path"].with_name(f"{activity['path'].stem}.sram.tsv"), masters, energies,
+                             activity["duration_ns"])
+        summary["windows"][name] = {"window": activity["path"].stem, "duration_ns": activity["duration_ns"],
+                                    "pins": results[name]["pins"], "annotated": results[name]["annotated"],
+                                    "groups_mw": groups(results[name], sequential, clock_set, counted)}
+    power = power_breakdown.read_power(engine_out / "idle.instances.tsv", design)
+    offenders, switching = power_breakdown.idle_check(design, idle_activity, power)
+    if offenders:
+        failures.append(f"idle: {len(offenders)} drivers of silent gated leaf nets draw {switching * 1e3:.6f} mW "
+                        f"of switching power")
+    summary["idle_clocks"] = idle_clock_summary(result, idle_lines)
+    summary["idle_clocks"]["check"] = "FAIL" if failure else "PASS"
+    summary["seconds"] = {"build": round(prepared - started), "run": round(simulated - prepared),
+                          "engine": round(time.monotonic() - simulated)}
+    (out / "summary.json").write_text(json.dumps(summary, indent=1, sort_keys=True))
+    table = stage_text(summary)
+    (out / "results.rst").write_text(table)
+    print(table, end="")
+    print(f"power_rate stage: build {summary['seconds']['build']} s, bench run {summary['seconds']['run']} s, "
+          f"engine {summary['seconds']['engine']} s")
+    if failures:
+        raise PowerFailed("; ".join(failures))
+    print(f"power_rate stage: PASS, results in {out / 'results.rst'}")
+    return 0
+
+
+def stage_text(summary):
+    label = "placed stage, wires estimated from placement" if summary["odb"] else "netlist without wires"
+    lines = [f"Power at the stage ({label}), mW; the corrected total takes the SRAM clock energy from the own count",
+             "", "| window | us | engine total | corrected total | clock | sequential | combinational | macro, engine "
+             "| SRAM clock, own count | pins annotated |", "|---|---|---|---|---|---|---|---|---|---|"]
+    for name in STAGE_WINDOWS:
+        window = summary["windows"][name]
+        group = window["groups_mw"]
+        lines.append(f"| {name} ({window['window']}) | {window['duration_ns'] / 1e3:.1f} | {group['total']:.3f} | "
+                     f"{group['total_corrected']:.3f} | {group['clock']:.3f} | {group['sequential']:.3f} | "
+                     f"{group['combinational']:.3f} | {group['macro']:.3f} | {group['macro_own_clock_pin']:.3f} | "
+                     f"{window['annotated']} of {window['pins']} |")
+    idle = summary["idle_clocks"]
+    lines += ["", f"Idle list: {idle['check']}, {idle['running']} registers and SRAMs clocked in idle, "
+              f"{len(idle['unlisted'])} on no line, {len(idle['unused_lines'])} lines matching none"]
+    return "\n".join(lines) + "\n"
+
+
+# a clock gate held open, which no output shows, must fail the idle list
+
+def tie_enable(text, gate):
+    """The netlist text with the gate's enable pin tied high; the instance and its pin must occur exactly once."""
+    found = list(re.finditer(rf"(?<![\w$.\\])\\?{re.escape(gate)}\s*\(", text))
+    if len(found) != 1:
+        raise PowerFailed(f"the netlist places {gate} {len(found)} times")
+    start = found[0].end()
+    end = text.index(";", start)
+    body = text[start:end]
+    pins = list(re.finditer(rf"\.{GATE_ENABLE}\s*\(\s*(\\\S+\s|[^()\s\\]+)\s*\)", body))
+    if len(pins) != 1:
+        raise PowerFailed(f"{gate} has {len(pins)} connections of its pin {GATE_ENABLE}")
+    pin = pins[0]
+    return text[:start] + body[:pin.start()] + f".{GATE_ENABLE}(1'b1)" + body[pin.end():] + text[end:]
+
+
+def idle_case(args):
+    started = time.monotonic()
+    out = args.out
+    out.mkdir(parents=True, exist_ok=True)
+    idle_lines = power_breakdown.read_idle_list(args.idle_list)
+    design = power_breakdown.load_design(args.netlist, None)
+    gate = design.netlist.instances.get(args.gate)
+    if gate is None or gate.cell.kind != "clock gate":
+        raise PowerFailed(f"{args.gate} is no clock gate of {args.netlist}")
+    below = sorted(sink.instance for sink in design.network.below.get(args.gate, []))
+    if not below:
+        raise PowerFailed(f"no register is clocked through {args.gate}")
+    listed = [name for name in below if any(line.expression.fullmatch(name) for line in idle_lines)]
+    if listed:
+        raise PowerFailed(f"the idle list names {listed[0]}, below {args.gate}, so the case could pass")
+    tied = out / "tied.v"
+    tied.write_text(tie_enable(args.netlist.read_text(), args.gate))
+
+    # both netlists probed, built and run side by side
+    models = cell_models(out)
+    runs = {"untouched": args.netlist, "tied": tied}
+    half = max(1, args.threads // 2)
+
+    def simulate(name, netlist):
+        folder = out / name
+        nets_path = probe(netlist, folder)
+        sources = [CLOCK_GATE_MODEL, models, *kit_models(), folder / "arf_probe.v", POWER / "arf_power_sram_count.sv",
+                   POWER / "arf_power_tb.sv", POWER / "activity.cpp"]
+        binary = verilator("arf_power_tb", sources, folder / "build", half)
+        windows, _ = run_bench(binary, STAGE_PLUSARGS, folder / "run", nets_path)
+        return power_breakdown.idle_clocks(design, power_breakdown.read_activity(windows / "idle.tsv"), idle_lines)
+
+    with concurrent.futures.ThreadPoolExecutor(2) as pool:
+        submitted = {name: pool.submit(simulate, name, netlist) for name, netlist in runs.items()}
+        results = {name: future.result() for name, future in submitted.items()}
+
+    failures = []
+    untouched = results["untouched"]
+    if report_idle_clocks(untouched, idle_lines, args.idle_list, "untouched idle"):
+        failures.append("the untouched netlist fails the idle list")
+    else:
+        print("power_rate idle-case untouched: PASS, every register clocked in idle is on the list")
+    refusal = report_idle_clocks(results["tied"], idle_lines, args.idle_list, "tied idle", ("untouched idle", untouched))
+    if refusal:
+        print(f"power_rate idle-case tied: the idle list refuses it: {refusal}")
+    named = {name for name, _ in results["tied"].unlisted}
+    missed = [name for name in below if name not in named]
+    if missed:
+        failures.append(f"with {args.gate} held open the idle list misses {len(missed)} of its {len(below)} "
+                        f"registers (first {missed[0]})")
+    else:
+        print(f"power_rate idle-case tied: refused as it must be, all {len(below)} registers below {args.gate} named")
+    others = sorted(named - set(below))
+    if others:
+        print(f"power_rate idle-case tied: note: {len(others)} more registers run, first {others[0]}")
+    print(f"power_rate idle-case: {time.monotonic() - started:.0f} s")
+    if failures:
+        raise PowerFailed("; ".join(failures))
+    print(f"power_rate idle-case: PASS, the idle list refuses {args.gate} held open and accepts the untouched netlist")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     sub = parser.add_subparsers(dest="command", required=True)
@@ -330,6 +652,7 @@ def main():
     measure.add_argument("--out", type=Path, required=True)
     measure.add_argument("--threads", type=int, default=8)
     measure.add_argument("--jobs", type=int, default=6)
+    measure.add_argument("--idle-list", type=Path, default=IDLE_LIST, help="registers whose clock may run in idle")
     measure.add_argument("--reuse", action="store_true", help="take builds, runs and window results already in --out")
     rtl = sub.add_parser("rtl")
     rtl.add_argument("--source", type=Path, required=True)
@@ -338,14 +661,34 @@ def main():
     rtl.add_argument("--frames", type=int, default=1)
     bad = sub.add_parser("cases")
     bad.add_argument("--out", type=Path, required=True)
+    stage = sub.add_parser("stage", help="power of a netlist before routing, one frame and the idle window")
+    stage.add_argument("--netlist", type=Path, required=True)
+    stage.add_argument("--odb", type=Path, help="the placed or tree-stage database of the netlist")
+    stage.add_argument("--source", type=Path, default=ROOT, help="the folder that holds the bench in tests/power/")
+    stage.add_argument("--ports-sdc", type=Path, help="port loads and drives, the sign-off's power/ports.sdc if any")
+    stage.add_argument("--idle-list", type=Path, default=IDLE_LIST)
+    stage.add_argument("--out", type=Path, required=True)
+    stage.add_argument("--threads", type=int, default=6)
+    stage.add_argument("--jobs", type=int, default=3)
+    stage.add_argument("--reuse", action="store_true", help="take the build, run and window results already in --out")
+    case = sub.add_parser("idle-case", help="a clock gate held open in a synthesis netlist must fail the idle list")
+    case.add_argument("--netlist", type=Path, required=True)
+    case.add_argument("--gate", default=IDLE_CASE_GATE)
+    case.add_argument("--idle-list", type=Path, default=IDLE_LIST)
+    case.add_argument("--out", type=Path, required=True)
+    case.add_argument("--threads", type=int, default=6)
     args = parser.parse_args()
     try:
         if args.command == "cases":
             return cases(args.out)
         if args.command == "rtl":
             return measure_rtl(args)
+        if args.command == "idle-case":
+            return idle_case(args)
         global REUSE
         REUSE = args.reuse
+        if args.command == "stage":
+            return measure_stage(args)
         return measure_netlist(args)
     except (PowerFailed, CheckFailed, power_breakdown.BreakdownError, OSError) as error:
         print(f"power_rate: FAIL {error}")
@@ -370,15 +713,13 @@ def measure_rtl(args):
 def measure_netlist(args):
     out = args.out
     out.mkdir(parents=True, exist_ok=True)
+    idle_lines = power_breakdown.read_idle_list(args.idle_list)
     signoff = args.signoff
     report = json.loads(require(signoff / "report.json", "sign-off report").read_text())
     figures = report["figures"]
 
     # the probed netlist and both simulators
-    nets_path = out / "nets.tsv"
-    if not (REUSE and (out / "arf_probe.v").is_file()):
-        run([sys.executable, ROOT / "scripts" / "power_probe.py", args.netlist, "--out", out / "arf_probe.v",
-             "--nets", nets_path], out / "probe.log", 600)
+    nets_path = probe(args.netlist, out)
     nets = net_list(nets_path)
     models = cell_models(out)
     common = [CLOCK_GATE_MODEL, models, *kit_models(), out / "arf_probe.v", POWER / "arf_power_sram_count.sv"]
@@ -425,11 +766,7 @@ def measure_netlist(args):
              "POWER_ODB": str(require(signoff / "layout" / "final.odb", "sign-off database")),
              "POWER_SPEF": str(require(signoff / "parasitics" / "typ_1p20V_25C.spef", "typical parasitics")),
              "POWER_PORTS_SDC": str(require(signoff / "power" / "ports.sdc", "port loads"))}
-    clock_cells = out / "clock_cells.txt"
-    if not (REUSE and clock_cells.is_file()):
-        openroad(ROOT / "scripts" / "power_rate.tcl", out / "clock_cells.log", 1800, "1",
-                 **views, POWER_MODE_SDC=ROOT / "constraints" / "arf_func.sdc", POWER_OUT=clock_cells)
-    clock_set = set(require(clock_cells, "clock network list").read_text().split())
+    clock_set = engine_clock_cells(views, out)
     engine_out = out / "engine"
     engine_out.mkdir(exist_ok=True)
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
@@ -438,15 +775,8 @@ def measure_netlist(args):
         results = {key: future.result() for key, future in started.items()}
 
     # the SRAM energy by count
-    energies = {}
-    for library in libraries[1:]:
-        master = re.search(r"\bcell\s*\(\s*\"?(\w+)", Path(library).read_text()).group(1)
-        energies[master] = sram_clock_energies(library)
-    masters = {}
-    for line in args.netlist.read_text().splitlines():
-        match = re.match(r"\s*(RM_IHPSG13_\w+)\s+\\?(\S+)", line)
-        if match:
-            masters[match.group(2)] = match.group(1)
+    energies = sram_energies(libraries[1:])
+    masters = netlist_masters(args.netlist)
     sequential = sequential_cells(libraries[0])
     summary = {"figures_signoff": {key: figures[key] for key in figures if key.endswith("power_mw")},
                "energies_pj": {master: {"".join(map(str, state)): value for state, value in table.items()}
@@ -470,12 +800,7 @@ def measure_netlist(args):
 
     # the breakdown tables, and in idle no switching power on a silent gated leaf net
     design = power_breakdown.load_design(args.netlist, args.changes)
-    traced = set(design.network.level)
-    engine_clock = {name for name in clock_set if name not in masters}
-    if traced != engine_clock:
-        raise PowerFailed(f"the traced clock network and the engine's differ: {len(traced - engine_clock)} cells only "
-                          f"traced ({sorted(traced - engine_clock)[:3]}), {len(engine_clock - traced)} only the "
-                          f"engine's ({sorted(engine_clock - traced)[:3]})")
+    check_clock_network(design, clock_set, masters)
     tables = out / "tables"
     tables.mkdir(exist_ok=True)
     for key, activity in windows.items():
@@ -492,6 +817,19 @@ def measure_netlist(args):
         if entry["silent_gated_offenders"]:
             raise PowerFailed(f"{cadence} idle: {len(entry['silent_gated_offenders'])} drivers of silent gated "
                               f"leaf nets draw {entry['silent_gated_switching_mw']:.6f} mW of switching power")
+
+    # registers whose clock runs in idle, each on a line of the list
+    idle_failures = []
+    shown = None
+    for cadence in CADENCES:
+        key = f"{cadence}/idle"
+        result = power_breakdown.idle_clocks(design, power_breakdown.read_activity(windows[key]["path"]), idle_lines)
+        write_idle_clocks(result, idle_lines, tables / f"{cadence}.idle.clocks")
+        failure = report_idle_clocks(result, idle_lines, args.idle_list, key, shown)
+        shown = shown or (key, result)
+        summary["windows"][key]["idle_clocks"] = idle_clock_summary(result, idle_lines)
+        if failure:
+            idle_failures.append(failure)
 
     # trust: the locked workload against the sign-off's own groups
     workload = summary["windows"]["workload/workload"]["groups_mw"]
@@ -516,6 +854,8 @@ def measure_netlist(args):
         if abs(frame["composition"]) > COMPOSITION_TOLERANCE:
             raise PowerFailed(f"{frame['window']}: its phases add up to {frame['composition']:+.2%} of the whole frame's "
                               f"energy, more than {COMPOSITION_TOLERANCE:.0%}")
+    if idle_failures:
+        raise PowerFailed("; ".join(idle_failures))
     print(f"power_rate: PASS, {len(windows)} windows, results in {out / 'results.rst'} and {out / 'summary.json'}")
     return 0
 

@@ -1,5 +1,5 @@
-# power of one window: the sign-off's views and parasitics at the typical corner, the window's own
-# net activity on every pin, and each instance's power
+# power of one window at the typical corner, with the sign-off's or a stage's parasitics or none, and
+# the window's own net activity on every pin; each instance's power
 set out $::env(POWER_OUT)
 
 foreach library $::env(POWER_LIBS) {
@@ -22,6 +22,17 @@ if {[info exists ::env(POWER_SPEF)]} {
 set_cmd_units -time ns -capacitance pF -resistance kOhm
 foreach sdc $::env(POWER_PORTS_SDC) {
     source $sdc
+}
+
+# wires of a placed stage, estimated with the flow's layer values and written as parasitics for the
+# window sessions. The mode's clocks are propagated, so that their nets take the clock wire values.
+if {[info exists ::env(POWER_ESTIMATE_SPEF)]} {
+    set ::clock_tree_built 1
+    read_sdc $::env(POWER_MODE_SDC)
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    estimate_parasitics -placement -spef_file $::env(POWER_ESTIMATE_SPEF)
+    puts "SCRIPT FINISHED"
+    exit
 }
 
 # the clock network, the engine's clock group, from the mode's clocks; the power of a window is

@@ -263,7 +263,9 @@ Open, each with its reason:
 | `make handoff` | in build/handoff: GDS, LEF, netlist, both SPEF corners, Liberty views of both corners with their supply pins, an SDC per mode and corner with every value resolved, and the moment loop's slack report |
 | `make check-handoff` | the hand-off views against each other and, through their SDCs, against the project's constraints on the final database |
 | `make signoff` | the flow from a clean checkout and the hand-off views, then `signoff run` whole, the project's own checks, the hand-off check, the X check and `make power-rate` on that database; every part runs, the output goes to build/signoff.log, and the target fails at the end if one failed |
-| `make power-rate` | power at the operating rate on the final netlist: the measurement bench in both cadences and the sign-off workload in gate simulation, every window's power with the sign-off's engine, views and parasitics (POWER_SIGNOFF, default build/signoff/arf, made with `signoff run --only power` where it is missing), the SRAM clock energy by enable state, and the tables by unit and clock level in build/power-rate |
+| `make power-rate` | power at the operating rate on the final netlist: the measurement bench in both cadences and the sign-off workload in gate simulation, every window's power with the sign-off's engine, views and parasitics (POWER_SIGNOFF, default build/signoff/arf, made with `signoff run --only power` where it is missing), the SRAM clock energy by enable state, and the tables by unit and clock level in build/power-rate; it fails when a register whose clock runs in idle is on no line of tests/power/idle_clocks.txt |
+| `make power-synth`, `make power-tree` | power before routing, on the synthesis netlist without wires or on the tree stage with wires estimated from its placement: the measurement bench for one frame and the idle window, the idle, frame and peak windows with the engine at the typical corner, the SRAM clock energy by enable state, and the idle list, in build/power-stage |
+| `make power-idle-case` | the synthesis netlist with one clock gate held open, which changes no output, must fail the idle list while the netlist as synthesized passes |
 | `make proofs` | the proofs in formal/, each of which must pass while its reachable copy fails |
 | `make check-cases`, `make check-handoff-cases` | the own checks on deliberately bad inputs, each of which must fail for its reason |
 | `make eco-rehearsal` | the metal-only ECO stage with the rehearsal's change list on a routed database (ECO_BASE), into build/eco-rehearsal, with extraction, timing before and after, and the GDS; `signoff run signoff/arf_eco.toml` signs it off |
