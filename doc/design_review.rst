@@ -13,8 +13,11 @@ built, which added the rows marked P. The plan of revision 2 (STATUS.SATURATED
 and the ID, in metal alone on release 1.2) was read the same way and added the
 rows marked E, and a reading of release 1.2 added R13 and R14. The plan of the
 power analysis at the operating rate was read before it was built, which added
-the rows marked W, and a reading of release 1.3 added R15 to R17. Bench runs are
-named by their plusargs (``test=NAME``).
+the rows marked W, and a reading of release 1.3 added R15 to R17. The plan of
+revision 3 (the power cut at its causes on all layers) was read against the
+requirements, the specification, the power record and the RTL before it was
+built, which added the rows marked V, and R18 corrects the power record. Bench
+runs are named by their plusargs (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -433,9 +436,12 @@ named by their plusargs (``test=NAME``).
        grip on that logic unseen.
      - low
      - Carried to revision 3, where the logic joins rtl/ and with it the
-       mutant draw, and the hand-made faults become drawn or scripted
-       mutants there. Nothing changes in release 1.3.
-     - open until revision 3 (README)
+       mutant draw. The twelve faults are scripted mutants
+       (tests/mutants/saturated.toml), each of which the locked bench must
+       catch, and the runner fails on a survivor. All twelve are caught, nine
+       of them only by the axi run. No mutant of revision 3's draw falls in
+       this logic either.
+     - make saturated-mutants, in CI
    * - R16
      - The flag's nand3 in cluster c34 loads ``out_ready`` 275 um from the
        port and slows the out_in path group by 0.27 ns (+0.719 ns left).
@@ -511,3 +517,70 @@ named by their plusargs (``test=NAME``).
        drives, through buffers and logic, each tie cell to the cell that it
        feeds, and the rest to a row of its own (0 cells).
      - scripts/power_breakdown.py and its test in CI
+   * - V1
+     - A fabric reset in idle is lost. The bypass and its acknowledge sit in
+       the moment loop behind its unit gate, which is closed about 92% of a
+       frame, and the register file returns to its defaults only on a
+       ``clk_fabric`` edge, which a root gate woken by AXI valids alone
+       never gives. A minimum fabric reset between frames would leave the
+       loaded table and CTRL in force, and BYPASS would never show. The
+       locked fabric_reset run asserts its reset mid-burst and passes with
+       the fault.
+     - high
+     - The bypass, its acknowledge and the core status registers run on the
+       free clock, below leaf gates that the fabric reset opens, and the
+       fabric gate is open from a fabric reset until its clear request has
+       released, and for every clear pulse to the core.
+     - unit bench gated_equal (case fabric_reset_idle), the locked bench
+   * - V2
+     - A SATURATED clear is lost in idle. The flag and its clear edge
+       register sit in the output formatter behind its unit gate, so a W1C
+       after a frame's last beat raises the request for one fabric cycle
+       while no core edge reaches the edge register, and the bit stays 1.
+       The locked axi run checks bit 11 with the stream drained and fails.
+     - high
+     - Every STATUS flag and its clear edge register (FRAMING, LAGGING,
+       MASK_LOST, SATURATED) runs on the free clock, below a leaf gate that
+       the clear request opens.
+     - the locked axi run, unit bench gated_equal (case w1c_idle)
+   * - V3
+     - Clocking the blanking counters at ticks alone drops strobes. A
+       region's counter loads its blank length on a strobe hit in any
+       cycle, and the captured strobe lasts one cycle, so a strobe in any of
+       the other 3,839 cycles of a tick would be lost and the artifact
+       fitted as data. Stage registers clocked only in a burst would strand
+       the last burst's samples, and the unit gate would never close.
+     - high
+     - A register group is clocked in every cycle in which its next value
+       can differ: a counter on a strobe hit for its region and on a tick
+       while it counts, the pipelines until they have drained.
+     - the locked blanking and close_strobes runs, unit bench gated_equal
+       (case strobe_idle), the idle list of the power measurement
+   * - V4
+     - A word buffer for the ring reads that the result does not use breaks
+       54% utilization on the frozen outline. Release 1.3 is at 54.12%, the
+       floorplan check allows one point, and the headroom is about 29,000
+       um2 (about 400 scan flops); a buffer of 0.2 to 0.3 mm2 gives 60 to 63%.
+     - high
+     - The buffer is not in revision 3. The unused reads stay, listed with
+       their cost, and the 44.0 mW workload budget stays open with that
+       cause. A ring that holds four ticks of one channel in a word, written
+       with the macros' bit masks, is left for a later revision.
+     - check-util, the README's open list
+   * - V5
+     - The plan restated the 0.30 ns core register skew target as standing,
+       while it has been listed as missed since release 1.1 after four
+       attempts (best 0.587 ns), and gates at the top of the tree add
+       imbalance.
+     - medium
+     - The skew is reported against that target, which stays listed as
+       missed, and timing closes with the gated tree's skew.
+     - check-clock-trees, slack at both corners
+   * - R18
+     - The power record of release 1.3 says that the blanking counters
+       change only at ticks. A counter also loads its blank length on a
+       strobe hit for its region, in any cycle of a tick.
+     - low
+     - Revision 3's record states the counters' enable as a strobe hit for
+       the region or a tick while the counter runs (V3).
+     - revision 3's power record

@@ -356,17 +356,24 @@ them are synchronous single-cycle paths, timed from each launch edge to the next
 capture edge. The clock pins stand side by side on the north edge, and the
 fabric tree's insertion delay is matched to the core tree's within 150 ps.
 
-Both trees run from the north edge down the central column, with at most
-eight loads on every clock net because of the kit's fanout limit. The trunk
-carries buf_4 repeaters, and every register hangs below it through two small
-cells. A gated register is driven by a buf_2 leaf buffer below a copy of its clock
-gate. An ungated register is driven by a buf_2 leaf buffer on a net that also
-clocks gate copies, mostly behind one buf_2 pad that stands where a gate copy
-would. Each
-clock gate of the RTL is copied once for each local group of its leaf buffers,
-so no gated net crosses the die and the trunk reaches every copy at the same
-depth as an ungated leaf. The load limits follow from the slew limit of 150 ps
-at the typical corner.
+Both trees run from the north edge, with at most eight loads on every clock
+net because of the kit's fanout limit. The pin's own net is short: it drives
+the unit gates of the moment loop (with the fit unit and output formatter), the
+ring and the register file, which stand just below the pin, the root buffer of
+the free branch, and the SRAM lanes. Each unit gate drives a buf_16 beside it,
+and each of these and the free branch's root gets a tree of its own down the
+die, so that nothing below a closed unit gate toggles and in idle only the
+free branch runs from the pin. The trunks carry buf_4 repeaters, and every
+register hangs below them through two small cells. A gated register is driven
+by a buf_2 leaf buffer below a copy of its clock gate. An ungated register is
+driven by a buf_2 leaf buffer on a net that also clocks gate copies, mostly
+behind one buf_2 pad that stands where a gate copy would. Each leaf clock gate
+of the RTL is copied once for each local group of its leaf buffers, so no
+gated net crosses the die and the trunk reaches every copy at the same depth
+as an ungated leaf. The writer's and the stimulus pipeline's gates take their
+enables from input ports, whose budgets count from the registers' clock, so
+they are copied among their registers like leaf gates. The load limits follow
+from the slew limit of 150 ps at the typical corner.
 
 .. list-table:: Clock tree cells
    :header-rows: 1
@@ -384,14 +391,84 @@ at the typical corner.
      - registers of one leaf group
      - 50 fF (about 105 ps of slew)
 
-At the tree stage, groups whose mean insertion delay lies below the tree's
-median are padded, and the drivers of late groups are upsized. After global
+At the tree stage, each branch whose mean insertion delay lies early against
+the largest branch of its clock is delayed at its root, then groups whose mean
+lies below the tree's median are padded, and the drivers of late groups are
+upsized. After global
 routing, the drivers of groups that have become late are upsized again, mostly
 where a clock net detours around the macros. The fabric tree's root is then
 delayed until its mean matches the core tree's. The eight SRAM clock pins are driven by
-their own chains of buffers from the ``clk_core`` pin and lead their capture
-flops by 0.7 to 1.5 ns at the slow corner. That moves margin from the SRAMs'
+their own chains of buffers from the ``clk_core`` pin, each behind its macro's
+clock gate at the head of the chain, and lead their capture flops by 0.7 to
+1.5 ns at the slow corner. That moves margin from the SRAMs'
 input paths, which have about 5 ns to spare, to their read paths.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each unit's registers sit below a clock gate at the top of its subtree, so the
+trunk below a gate stops while the unit has no work. The leaf gates of the
+units stay below their unit gate. A unit gate's enable is the request that
+reaches the unit in that cycle, together with the unit's own work in flight, so
+every edge that changes a register of the unit passes, and a closed gate changes
+no output. Every unit gate opens in scan shift and in ``test_mode``, and every
+new gate above registers with a reset also opens while that reset is asserted.
+
+.. list-table:: Unit gates
+   :header-rows: 1
+
+   * - gate
+     - clock
+     - units below it
+     - open while
+   * - u_loop_gate
+     - clk_core
+     - moment loop, fit unit, output formatter
+     - the staged burst of a frame becomes ready, from the cycle before its
+       vector capture, until the last beat of the frame has left the
+       formatter and its credit has returned
+   * - u_ring_gate
+     - clk_core
+     - ring read pipeline and the six bank ports
+     - a read or write request, and each access until its data is captured
+   * - u_writer_gate
+     - clk_core
+     - ring writer, but for its skid buffer entries, whose gates take the
+       accept on the free clock
+     - ``rd_valid``, a beat in the skid buffer, a zero fill, the end of a tick
+       start
+   * - u_stim_gate
+     - clk_core
+     - the stimulus pipeline's valid registers, whose data stages are gated by
+       the valid ahead of them on the free clock
+     - ``stim_in_valid``, a valid pattern in the pipeline, a core reset
+   * - u_fabric_gate
+     - clk_fabric
+     - register file
+     - an AXI valid, an open transaction or response, a clear pulse to the
+       core, and from a fabric reset until its clear request has released
+
+Inside and outside the units, a register group is clocked in every cycle in
+which its next value can differ, and in no other. The blanking counters of a
+region run on a tick while they count and on a strobe hit for the region, the
+strobe capture on a strobe, the real-time tick on a tick boundary, the ring's
+read pipeline behind each read, and the status registers of the moment loop,
+the blanking sequencer, the writer and the formatter in the cycles in which one
+of them changes. Each SRAM's clock pin is gated by the registered request that
+drives its ``A_MEN``, so a macro sees a clock edge only in a cycle with an
+access.
+
+Some registers must act while their unit is idle, so they stay on the free
+clock below a leaf gate that their own inputs open. The core's side of a
+fabric reset (the bypass and its acknowledge) must see a reset between frames,
+and the STATUS flags with their clear edge registers (FRAMING, LAGGING,
+MASK_LOST and SATURATED) must take a W1C after the last beat of a frame. In
+idle the tick timer and the reset synchronizers run in every cycle, and at
+each tick boundary the real-time tick, one entry of the mask queue and the lag
+group are loaded (the lag grows while the readout is stopped), with the
+register copies at boundaries where T mod 16 is 0. These are the only
+registers whose clock runs in idle, and the power measurement fails when any
+other register's clock runs there.
 
 Resets
 ~~~~~~
@@ -694,13 +771,15 @@ rail, so that an ECO frees it in metal. No spare output drives a net, except the
 clock gate's, which clocks the cluster's two flops.
 
 A flop taken by an ECO needs a clock, a reset and a scan enable. The cluster's
-clock gate hangs on a leaf of its domain's clock tree, with its enable and test
-enable tied low, and clocks the cluster's flops. The flops' scan enable pins
+clock gate hangs on a leaf of the branch that most of its 16 nearest registers
+share, below their unit gate or on the free branch, with its enable and test
+enable tied low, and clocks the cluster's flops. At least six clusters stand on
+the free core branch, those with the most free registers near them, for
+changes to logic that must run in idle. The flops' scan enable pins
 are loads of the scan enable tree, and their reset pins are loads of their
 domain's reset network. An ECO that takes a flop joins the gate's enable to the
 enable it needs, or to the cluster's tie-high, and the flop's data to its new
-logic. A cluster takes the clock domain of most of its 16 nearest registers.
-The cost is one gate clock pin on a clock leaf per cluster, whose gated output
+logic. The cost is one gate clock pin on a clock leaf per cluster, whose gated output
 never toggles while the enable is low, and two scan enable and reset loads per
 cluster. The spare flops clock nothing that is timed, so the tree's skew and
 balance figures leave them out.

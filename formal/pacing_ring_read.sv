@@ -19,7 +19,10 @@ module pacing_ring_read (
 
   arf_ring u_original (
     .clk(clk),
+    .clk_free(clk),
+    .rst_n(1'b1),
     .scan_en(1'b0),
+    .test_open(1'b0),
     .read_enable(read_enable),
     .read_bank(read_bank),
     .read_row(read_row),
@@ -31,13 +34,17 @@ module pacing_ring_read (
     .write_data(write_data),
     .sample_enter(sample_enter[0]),
     .sample_center(sample_center[0]),
-    .sample_leave(sample_leave[0])
+    .sample_leave(sample_leave[0]),
+    .busy()
   );
 
   // the copy's stream hits of bank 5 are cut open in the script
   arf_ring_mutant u_mutant (
     .clk(clk),
+    .clk_free(clk),
+    .rst_n(1'b1),
     .scan_en(1'b0),
+    .test_open(1'b0),
     .read_enable(read_enable),
     .read_bank(read_bank),
     .read_row(read_row),
@@ -50,6 +57,7 @@ module pacing_ring_read (
     .sample_enter(sample_enter[1]),
     .sample_center(sample_center[1]),
     .sample_leave(sample_leave[1]),
+    .busy(),
     .\g_port[5].read_hit (port_5_hit),
     .\g_port[5].read_hit.i (port_5_hit_mutated)
   );

@@ -45,8 +45,10 @@ module pacing_stage_ready (
 
   arf_burst_seq u_sequencer (
     .clk(clk),
+    .clk_free(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),
+    .test_open(1'b0),
     .write_frame_slot(write_frame_slot),
     .write_tick(write_tick),
     .write_group(write_group),
@@ -82,7 +84,9 @@ module pacing_stage_ready (
     .issue_read_enable(issue_read_enable),
     .issue_read_bank(issue_read_bank),
     .issue_read_row(issue_read_row),
-    .issue_read_busy(issue_read_busy)
+    .issue_read_busy(issue_read_busy),
+    .wake(),
+    .busy()
   );
 
   // writer position, cleared by the core reset with the loop (Clocks, resets and modes, Resets)

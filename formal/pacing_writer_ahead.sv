@@ -30,8 +30,10 @@ module pacing_writer_ahead (
 
   arf_ring_writer u_writer (
     .clk(clk),
+    .clk_free(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),
+    .test_open(1'b0),
     .rd_valid(rd_valid),
     .rd_ready(rd_ready),
     .rd_first(rd_first),
@@ -55,7 +57,8 @@ module pacing_writer_ahead (
     .clear_framing(clear_framing),
     .status_framing(status_framing),
     .framing_count(framing_count),
-    .status_synced(status_synced)
+    .status_synced(status_synced),
+    .busy()
   );
 
   // loop position at the last clock edge

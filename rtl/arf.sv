@@ -56,6 +56,21 @@ module arf #(
   logic            fabric_pin_core;
   logic            fabric_reset;
 
+  logic            test_open;
+  logic            writer_clk;
+  logic            ring_clk;
+  logic            loop_clk;
+  logic            stim_clk;
+  logic            fabric_clk;
+  logic            writer_busy;
+  logic            ring_busy;
+  logic            loop_wake;
+  logic            loop_busy;
+  logic            fit_busy_clock;
+  logic            out_busy;
+  logic            stim_busy;
+  logic            regs_busy;
+
   logic            ctrl_fit_en;
   logic            ctrl_blank_en;
   logic [95:0]     blank_len;
@@ -159,11 +174,58 @@ module arf #(
 
   assign fabric_reset = ~fabric_pin_core;
 
+  // unit clocks
+  // each unit's subtree is gated at its top, on the requests that reach it and on its own work in
+  // flight; the leaf gates stay below. Scan shift and test_mode open every unit gate. Every gate
+  // above registers with a reset also opens during the reset, so that a simulation whose reset
+  // acts only on an edge still clears them.
+  assign test_open = scan_en | test_mode;
+
+  arf_clock_gate u_writer_gate (
+    .clk(clk_core),
+    .enable(rd_valid | writer_busy | ~core_rst_n),
+    .test_enable(test_open),
+    .gated_clk(writer_clk)
+  );
+
+  arf_clock_gate u_ring_gate (
+    .clk(clk_core),
+    .enable((|read_enable) | write_valid | ring_busy | ~core_rst_n),
+    .test_enable(test_open),
+    .gated_clk(ring_clk)
+  );
+
+  // the moment loop, fit unit and output formatter share one gate, opened by the staged burst of a
+  // frame becoming ready and held until the last beat has left and its credit has returned
+  arf_clock_gate u_loop_gate (
+    .clk(clk_core),
+    .enable(loop_wake | loop_busy | fit_busy_clock | out_busy | ~core_rst_n),
+    .test_enable(test_open),
+    .gated_clk(loop_clk)
+  );
+
+  // the stimulus pipe has no reset, and its gate stays open during a core reset to flush it
+  arf_clock_gate u_stim_gate (
+    .clk(clk_core),
+    .enable(stim_in_valid | stim_busy | ~core_rst_n),
+    .test_enable(test_open),
+    .gated_clk(stim_clk)
+  );
+
+  arf_clock_gate u_fabric_gate (
+    .clk(clk_fabric),
+    .enable(s_axi_awvalid | s_axi_wvalid | s_axi_arvalid | regs_busy | ~fabric_rst_n),
+    .test_enable(test_open),
+    .gated_clk(fabric_clk)
+  );
+
   // core
   arf_ring_writer u_ring_writer (
-    .clk(clk_core),
+    .clk(writer_clk),
+    .clk_free(clk_core),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
+    .test_open(test_open),
     .rd_valid(rd_valid),
     .rd_ready(rd_ready),
     .rd_first(rd_first),
@@ -187,13 +249,15 @@ module arf #(
     .clear_framing(clear_framing),
     .status_framing(status_framing),
     .framing_count(framing_count),
-    .status_synced(status_synced)
+    .status_synced(status_synced),
+    .busy(writer_busy)
   );
 
   arf_blank_seq u_blank_seq (
     .clk(clk_core),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
+    .test_open(test_open),
     .stim_strobe(stim_strobe),
     .stim_region(stim_region),
     .ctrl_blank_en(ctrl_blank_en),
@@ -216,8 +280,11 @@ module arf #(
   );
 
   arf_ring u_ring (
-    .clk(clk_core),
+    .clk(ring_clk),
+    .clk_free(clk_core),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
+    .test_open(test_open),
     .read_enable(read_enable),
     .read_bank(read_bank),
     .read_row(read_row),
@@ -229,15 +296,18 @@ module arf #(
     .write_data(write_data),
     .sample_enter(sample_enter),
     .sample_center(sample_center),
-    .sample_leave(sample_leave)
+    .sample_leave(sample_leave),
+    .busy(ring_busy)
   );
 
   arf_moment_loop #(
     .FIT_MULTIPLIERS(FIT_MULTIPLIERS)
   ) u_moment_loop (
-    .clk(clk_core),
+    .clk(loop_clk),
+    .clk_free(clk_core),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
+    .test_open(test_open),
     .write_frame_slot(write_frame_slot),
     .write_tick(write_tick),
     .write_group(write_group),
@@ -276,13 +346,15 @@ module arf #(
     .weights_pending(weights_pending),
     .core_fit_idle(core_fit_idle),
     .core_bypass_ack(core_bypass_ack),
-    .status_bypass(status_bypass)
+    .status_bypass(status_bypass),
+    .wake(loop_wake),
+    .busy(loop_busy)
   );
 
   arf_fit #(
     .FIT_MULTIPLIERS(FIT_MULTIPLIERS)
   ) u_fit (
-    .clk(clk_core),
+    .clk(loop_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .weights(weights),
@@ -309,15 +381,18 @@ module arf #(
     .out_off_center(beat_off_center),
     .out_saturated(beat_saturated),
     .fit_busy(fit_busy),
-    .weights_pending(weights_pending)
+    .weights_pending(weights_pending),
+    .busy(fit_busy_clock)
   );
 
   arf_out_fmt #(
     .FIFO_DEPTH(FIFO_DEPTH)
   ) u_out_fmt (
-    .clk(clk_core),
+    .clk(loop_clk),
+    .clk_free(clk_core),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
+    .test_open(test_open),
     .in_valid(beat_valid),
     .in_clean(beat_clean),
     .in_raw(beat_raw),
@@ -333,22 +408,25 @@ module arf #(
     .out_ready(out_ready),
     .out_data(out_data),
     .clear_saturated(clear_saturated),
-    .status_saturated(status_saturated)
+    .status_saturated(status_saturated),
+    .busy(out_busy)
   );
 
   // stimulus bus
   arf_stim_pipe u_stim_pipe (
-    .clk(clk_core),
+    .clk(stim_clk),
+    .clk_free(clk_core),
     .scan_en(scan_en),
     .in_valid(stim_in_valid),
     .in_data(stim_in_data),
     .out_valid(stim_out_valid),
-    .out_data(stim_out_data)
+    .out_data(stim_out_data),
+    .busy(stim_busy)
   );
 
   // register file
   arf_axil_regs u_axil_regs (
-    .clk_fabric(clk_fabric),
+    .clk_fabric(fabric_clk),
     .fabric_rst_n(fabric_rst_n),
     .rst_fabric_pin_n(rst_fabric_n),
     .scan_en(scan_en),
@@ -388,7 +466,8 @@ module arf #(
     .framing_count(framing_count),
     .lag_now(lag_now),
     .lag_max(lag_max),
-    .tick(tick)
+    .tick(tick),
+    .busy(regs_busy)
   );
 
   // chains are stitched after placement

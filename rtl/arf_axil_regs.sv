@@ -42,7 +42,9 @@ module arf_axil_regs (
   input  logic [15:0]   framing_count,
   input  logic [4:0]    lag_now,
   input  logic [4:0]    lag_max,
-  input  logic [15:0]   tick
+  input  logic [15:0]   tick,
+
+  output logic          busy
 );
 
   `include "arf_weight_defaults.svh"
@@ -372,5 +374,12 @@ module arf_axil_regs (
   end
 
   assign s_axi_rdata = read_data_q;
+
+  // the fabric clock runs for an open transaction, a clear pulse to the core, and from a fabric reset
+  // until its clear request has released; the port valids open it from outside
+  assign busy = write_ready_q | write_commit_q | bvalid_q
+              | read_ready_q | read_fetch_q | rvalid_q
+              | clear_framing | clear_lagging | clear_mask_lost | clear_saturated
+              | ~clear_request_n;
 
 endmodule

@@ -2,6 +2,7 @@ module arf_blank_seq (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_open,
 
   input  logic        stim_strobe,
   input  logic [3:0]  stim_region,
@@ -32,6 +33,7 @@ module arf_blank_seq (
 
   logic        strobe_q;
   logic [3:0]  region_q;
+  logic        strobe_clk;
 
   logic        defined_q;
   logic [15:0] real_tick_q;
@@ -42,6 +44,7 @@ module arf_blank_seq (
   logic        boundary;
   logic [15:0] real_tick_next;
   logic [15:0] new_mask;
+  logic        tick_clk;
 
   logic        copy;
   logic        copy_clk;
@@ -49,7 +52,6 @@ module arf_blank_seq (
   logic [95:0] blank_len_q;
   logic        strobe_enable;
   logic [95:0] strobe_len;
-  logic [5:0]  counter_q [16];
 
   logic [15:0] queue [16];
   logic [15:0] slot_mask [48];
@@ -63,9 +65,23 @@ module arf_blank_seq (
   logic        mask_lost_q;
   logic        clear_lagging_seen_q;
   logic        clear_mask_lost_seen_q;
+  logic [4:0]  lag_next;
+  logic [4:0]  lag_max_next;
+  logic        lagging_next;
+  logic        mask_lost_next;
+  logic        lag_change;
+  logic        lag_clk;
 
   // strobe capture, delayed one cycle like the tick start from the writer
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the region is only read with the strobe, so it may take any value between strobes
+  arf_clock_gate u_strobe_gate (
+    .clk(clk),
+    .enable(stim_strobe | strobe_q | ~rst_n),
+    .test_enable(test_open),
+    .gated_clk(strobe_clk)
+  );
+
+  always_ff @(posedge strobe_clk or negedge rst_n) begin
     if (!rst_n) begin
       strobe_q <= 1'b0;
       region_q <= 4'd0;
@@ -91,7 +107,14 @@ module arf_blank_seq (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  arf_clock_gate u_tick_gate (
+    .clk(clk),
+    .enable(boundary | ~defined_q | ~rst_n),
+    .test_enable(test_open),
+    .gated_clk(tick_clk)
+  );
+
+  always_ff @(posedge tick_clk or negedge rst_n) begin
     if (!rst_n) begin
       defined_q <= 1'b0;
       real_tick_q <= 16'd0;
@@ -101,7 +124,8 @@ module arf_blank_seq (
     end
   end
 
-  // no reset, because the count is cleared in every cycle until the first tick
+  // the tick timer runs in every cycle; no reset, because the count is cleared in every cycle until
+  // the first tick
   always_ff @(posedge clk) begin
     if (boundary | ~defined_q) begin
       cycle_q <= 12'd0;
@@ -135,19 +159,29 @@ module arf_blank_seq (
     logic [5:0] length;
     logic [5:0] remaining;
     logic       hit;
+    logic       counter_clk;
+    logic [5:0] counter_q;
 
     assign length = strobe_len[6*region +: 6];
     assign hit = strobe_q & strobe_enable & (region_q == region);
-    assign new_mask[region] = counter_q[region] != 6'd0;
-    assign remaining = (boundary & new_mask[region]) ? counter_q[region] - 6'd1 : counter_q[region];
+    assign new_mask[region] = counter_q != 6'd0;
+    assign remaining = (boundary & new_mask[region]) ? counter_q - 6'd1 : counter_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // a counter changes only at a tick while it runs, or on a strobe hit for its region
+    arf_clock_gate u_counter_gate (
+      .clk(clk),
+      .enable(hit | (boundary & new_mask[region]) | ~rst_n),
+      .test_enable(test_open),
+      .gated_clk(counter_clk)
+    );
+
+    always_ff @(posedge counter_clk or negedge rst_n) begin
       if (!rst_n) begin
-        counter_q[region] <= 6'd0;
+        counter_q <= 6'd0;
       end else if (hit && (length > remaining)) begin
-        counter_q[region] <= length;
+        counter_q <= length;
       end else begin
-        counter_q[region] <= remaining;
+        counter_q <= remaining;
       end
     end
   end
@@ -221,9 +255,28 @@ module arf_blank_seq (
   end
 
   // lag against the writer
+  // status registers run on the cycles in which one of them changes, which includes every clear
+  // request from the register file
   assign lag_full = defined_q | tick_start ? real_tick_next - start_tick : 16'd0;
+  assign lag_next = (lag_full > 16'd31) ? 5'd31 : lag_full[4:0];
+  assign lag_max_next = (lag_q > lag_max_q) ? lag_q : lag_max_q;
+  assign lagging_next = (lag_q >= 5'd2) | (lagging_q & ~(clear_lagging & ~clear_lagging_seen_q));
+  assign mask_lost_next = (lag_q >= 5'd16) | (mask_lost_q & ~(clear_mask_lost & ~clear_mask_lost_seen_q));
+  assign lag_change = (lag_next != lag_q)
+                    | (lag_max_next != lag_max_q)
+                    | (lagging_next != lagging_q)
+                    | (mask_lost_next != mask_lost_q)
+                    | (clear_lagging != clear_lagging_seen_q)
+                    | (clear_mask_lost != clear_mask_lost_seen_q);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  arf_clock_gate u_lag_gate (
+    .clk(clk),
+    .enable(lag_change | ~rst_n),
+    .test_enable(test_open),
+    .gated_clk(lag_clk)
+  );
+
+  always_ff @(posedge lag_clk or negedge rst_n) begin
     if (!rst_n) begin
       lag_q <= 5'd0;
       lag_max_q <= 5'd0;
@@ -232,14 +285,12 @@ module arf_blank_seq (
       clear_lagging_seen_q <= 1'b0;
       clear_mask_lost_seen_q <= 1'b0;
     end else begin
-      lag_q <= (lag_full > 16'd31) ? 5'd31 : lag_full[4:0];
-      if (lag_q > lag_max_q) begin
-        lag_max_q <= lag_q;
-      end
+      lag_q <= lag_next;
+      lag_max_q <= lag_max_next;
       clear_lagging_seen_q <= clear_lagging;
       clear_mask_lost_seen_q <= clear_mask_lost;
-      lagging_q <= (lag_q >= 5'd2) | (lagging_q & ~(clear_lagging & ~clear_lagging_seen_q));
-      mask_lost_q <= (lag_q >= 5'd16) | (mask_lost_q & ~(clear_mask_lost & ~clear_mask_lost_seen_q));
+      lagging_q <= lagging_next;
+      mask_lost_q <= mask_lost_next;
     end
   end
 

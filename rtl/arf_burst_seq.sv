@@ -2,8 +2,10 @@ module arf_burst_seq #(
   parameter int FIT_MULTIPLIERS = 4
 ) (
   input  logic            clk,
+  input  logic            clk_free,
   input  logic            rst_n,
   input  logic            scan_en,
+  input  logic            test_open,
 
   input  logic [1:0]      write_frame_slot,
   input  logic [3:0]      write_tick,
@@ -44,7 +46,10 @@ module arf_burst_seq #(
   output logic [2:0]      issue_read_enable,
   output logic [2:0][2:0] issue_read_bank,
   output logic [2:0][2:0] issue_read_row,
-  output logic [5:0]      issue_read_busy
+  output logic [5:0]      issue_read_busy,
+
+  output logic            wake,
+  output logic            busy
 );
 
   `include "arf_slot.svh"
@@ -92,6 +97,7 @@ module arf_burst_seq #(
   logic [4:0]  distance_q;
   logic        fit_enabled_q;
   logic        bypass_q;
+  logic        bypass_clk;
 
   // op of this cycle
   logic        issue;
@@ -119,7 +125,7 @@ module arf_burst_seq #(
   logic [2:0]  enter_bank;
   logic [2:0]  emit_bank;
   logic [2:0]  leave_bank;
-  logic [5:0]  busy;
+  logic [5:0]  bank_busy;
   logic        issue_clk;
 
   // readiness of the staged burst
@@ -304,7 +310,7 @@ module arf_burst_seq #(
   assign enter_bank = arf_slot_bank(enter_slot);
   assign emit_bank = arf_slot_bank(emit_slot);
   assign leave_bank = arf_slot_bank(leave_slot);
-  assign busy = ({5'd0, op_update} << enter_bank)
+  assign bank_busy = ({5'd0, op_update} << enter_bank)
               | ({5'd0, op_emit} << emit_bank)
               | ({5'd0, op_use_leaving} << leave_bank);
 
@@ -404,22 +410,43 @@ module arf_burst_seq #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fit_enabled_q <= 1'b1;
-      bypass_q <= 1'b0;
-    end else begin
-      if (burst_load & frame_start) begin
-        fit_enabled_q <= ctrl_fit_en;
-      end
+    end else if (burst_load & frame_start) begin
+      fit_enabled_q <= ctrl_fit_en;
+    end
+  end
 
-      if (fabric_reset) begin
-        bypass_q <= 1'b1;
-      end else if (burst_load & frame_start) begin
-        bypass_q <= 1'b0;
-      end
+  // a fabric reset can come while the unit clock is stopped, so the bypass runs on the free clock
+  arf_clock_gate u_bypass_gate (
+    .clk(clk_free),
+    .enable(fabric_reset | (burst_load & frame_start) | ~rst_n),
+    .test_enable(test_open),
+    .gated_clk(bypass_clk)
+  );
+
+  always_ff @(posedge bypass_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bypass_q <= 1'b0;
+    end else if (fabric_reset) begin
+      bypass_q <= 1'b1;
+    end else if (burst_load & frame_start) begin
+      bypass_q <= 1'b0;
     end
   end
 
   assign fit_enabled = fit_enabled_q;
   assign bypass = bypass_q;
+
+  // unit clock requests
+  // the writer's progress makes the staged burst ready while the unit clock is stopped, and the
+  // vector capture of that cycle is the first edge needed; every later one is covered by busy
+  assign wake = stage_ready & ~stage_vector_valid_q;
+  assign busy = prefetch_request
+              | (|prefetch_wait_q)
+              | stage_vector_valid_q
+              | active_q
+              | issue_valid
+              | (loop_frame_slot != position_frame_slot)
+              | (loop_group != position_group);
 
   // issue register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -436,7 +463,7 @@ module arf_burst_seq #(
       issue_emit <= issue & op_emit;
       issue_writeback <= issue & burst_done;
       issue_read_enable <= {3{issue}} & {op_use_leaving, op_emit, op_update};
-      issue_read_busy <= {6{issue}} & busy;
+      issue_read_busy <= {6{issue}} & bank_busy;
     end
   end
 

@@ -33,7 +33,8 @@ module arf_fit #(
   output logic          out_saturated,
 
   output logic          fit_busy,
-  output logic          weights_pending
+  output logic          weights_pending,
+  output logic          busy
 );
 
   // the multiplier pass adds a cycle when two multipliers share the four columns
@@ -446,6 +447,9 @@ module arf_fit #(
   assign out_blanked = out_blanked_q;
   assign out_off_center = out_off_center_q;
   assign out_saturated = out_saturated_q;
+
+  // any sample in the unit, fitted or not, needs the unit clock
+  assign busy = in_valid | (|valid_q) | out_valid_q;
 
   always_comb begin
     fit_busy = out_valid_q & ~out_blanked_q & (out_code_q != UNFITTED_CODE);

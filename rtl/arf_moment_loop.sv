@@ -2,8 +2,10 @@ module arf_moment_loop #(
   parameter int FIT_MULTIPLIERS = 4
 ) (
   input  logic            clk,
+  input  logic            clk_free,
   input  logic            rst_n,
   input  logic            scan_en,
+  input  logic            test_open,
 
   input  logic [1:0]      write_frame_slot,
   input  logic [3:0]      write_tick,
@@ -48,7 +50,10 @@ module arf_moment_loop #(
 
   output logic            core_fit_idle,
   output logic            core_bypass_ack,
-  output logic            status_bypass
+  output logic            status_bypass,
+
+  output logic            wake,
+  output logic            busy
 );
 
   // op fields by the cycle in which they are used, counted from the issue register (cycle 1)
@@ -138,13 +143,23 @@ module arf_moment_loop #(
   logic            fit_idle_q;
   logic            bypass_ack_q;
   logic            status_bypass_q;
+  logic            fit_idle_next;
+  logic            bypass_ack_next;
+  logic            status_bypass_next;
+  logic            status_clk;
+
+  logic            sequencer_busy;
+  logic            store_even_busy;
+  logic            store_odd_busy;
 
   arf_burst_seq #(
     .FIT_MULTIPLIERS(FIT_MULTIPLIERS)
   ) u_sequencer (
     .clk(clk),
+    .clk_free(clk_free),
     .rst_n(rst_n),
     .scan_en(scan_en),
+    .test_open(test_open),
     .write_frame_slot(write_frame_slot),
     .write_tick(write_tick),
     .write_group(write_group),
@@ -180,7 +195,9 @@ module arf_moment_loop #(
     .issue_read_enable(read_enable),
     .issue_read_bank(read_bank),
     .issue_read_row(read_row),
-    .issue_read_busy(read_busy)
+    .issue_read_busy(read_busy),
+    .wake(wake),
+    .busy(sequencer_busy)
   );
 
   assign read_group = issue_channel[7:2];
@@ -301,22 +318,30 @@ module arf_moment_loop #(
 
   arf_sram_256x64 u_store_even (
     .clk(clk),
+    .clk_free(clk_free),
+    .rst_n(rst_n),
     .scan_en(scan_en),
+    .test_open(test_open),
     .request(store_request),
     .write(store_write),
     .address(store_address),
     .write_data(even_write_data),
-    .read_data(even_read_data)
+    .read_data(even_read_data),
+    .busy(store_even_busy)
   );
 
   arf_sram_256x64 u_store_odd (
     .clk(clk),
+    .clk_free(clk_free),
+    .rst_n(rst_n),
     .scan_en(scan_en),
+    .test_open(test_open),
     .request(store_request),
     .write(store_write),
     .address(store_address),
     .write_data(odd_write_data),
-    .read_data(odd_read_data)
+    .read_data(odd_read_data),
+    .busy(store_odd_busy)
   );
 
   // burst-start load
@@ -474,20 +499,36 @@ module arf_moment_loop #(
 
   assign fitted_any = fitted_early | (emit_q[8] & stage_fitted[8]) | fit_busy;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the register file reads these while the unit clock may be stopped, and a fabric reset changes
+  // them at any time, so they run on the free clock in the cycles in which one of them changes
+  assign fit_idle_next = ~fit_enabled & ~fitted_any;
+  assign bypass_ack_next = (bypass | fabric_reset) & ~fitted_early;
+  assign status_bypass_next = bypass | fabric_reset | ~fit_enabled;
+
+  arf_clock_gate u_status_gate (
+    .clk(clk_free),
+    .enable((fit_idle_next ^ fit_idle_q) | (bypass_ack_next ^ bypass_ack_q) | (status_bypass_next ^ status_bypass_q) | ~rst_n),
+    .test_enable(test_open),
+    .gated_clk(status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       fit_idle_q <= 1'b1;
       bypass_ack_q <= 1'b1;
       status_bypass_q <= 1'b0;
     end else begin
-      fit_idle_q <= ~fit_enabled & ~fitted_any;
-      bypass_ack_q <= (bypass | fabric_reset) & ~fitted_early;
-      status_bypass_q <= bypass | fabric_reset | ~fit_enabled;
+      fit_idle_q <= fit_idle_next;
+      bypass_ack_q <= bypass_ack_next;
+      status_bypass_q <= status_bypass_next;
     end
   end
 
   assign core_fit_idle = fit_idle_q;
   assign core_bypass_ack = bypass_ack_q;
   assign status_bypass = status_bypass_q;
+
+  // the op pipeline drains to the moment store's write-back
+  assign busy = sequencer_busy | (|valid_q) | (|emit_q) | (|writeback_q) | store_even_busy | store_odd_busy;
 
 endmodule

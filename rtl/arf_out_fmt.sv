@@ -2,8 +2,10 @@ module arf_out_fmt #(
   parameter int FIFO_DEPTH = 14
 ) (
   input  logic        clk,
+  input  logic        clk_free,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_open,
 
   input  logic        in_valid,
   input  logic [15:0] in_clean,
@@ -23,7 +25,9 @@ module arf_out_fmt #(
   output logic [63:0] out_data,
 
   input  logic        clear_saturated,
-  output logic        status_saturated
+  output logic        status_saturated,
+
+  output logic        busy
 );
 
   // pointers and counts are four bits, which holds a depth of up to 15
@@ -45,6 +49,7 @@ module arf_out_fmt #(
   logic [COUNT_BITS-1:0]   owed_next;
   logic                    saturated_q;
   logic                    clear_saturated_seen_q;
+  logic                    saturated_clk;
 
   // beat tagging
   assign beat = {in_saturated, in_off_center, in_blanked, in_code, in_tick, in_channel, in_raw, in_clean};
@@ -131,9 +136,21 @@ module arf_out_fmt #(
     end
   end
 
+  // the unit clock runs while a beat or a credit is anywhere in the formatter
+  assign busy = in_valid | (count_q != '0) | out_valid_q | return_q | (owed_q != '0);
+
   // saturated beat status
+  // a clear can come after the last beat of a frame, with the unit clock stopped, so the flag and
+  // its edge register run on the free clock whenever a beat is handed over or a request is seen
+  arf_clock_gate u_saturated_gate (
+    .clk(clk_free),
+    .enable((out_valid_q & out_ready) | clear_saturated | clear_saturated_seen_q | ~rst_n),
+    .test_enable(test_open),
+    .gated_clk(saturated_clk)
+  );
+
   // the clear request is a one-cycle pulse on clk_fabric, so it is taken on its first core cycle only
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge saturated_clk or negedge rst_n) begin
     if (!rst_n) begin
       saturated_q <= 1'b0;
       clear_saturated_seen_q <= 1'b0;

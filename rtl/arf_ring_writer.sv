@@ -1,7 +1,9 @@
 module arf_ring_writer (
   input  logic        clk,
+  input  logic        clk_free,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_open,
 
   input  logic        rd_valid,
   output logic        rd_ready,
@@ -32,7 +34,9 @@ module arf_ring_writer (
   input  logic        clear_framing,
   output logic        status_framing,
   output logic [15:0] framing_count,
-  output logic        status_synced
+  output logic        status_synced,
+
+  output logic        busy
 );
 
   `include "arf_slot.svh"
@@ -83,6 +87,7 @@ module arf_ring_writer (
   logic        clear_seen_q;
   logic        framing_q;
   logic [15:0] framing_count_q;
+  logic        framing_clk;
 
   // skid buffer
   assign accept = rd_valid & ready_q;
@@ -112,8 +117,9 @@ module arf_ring_writer (
 
     assign entry_enable = accept & (write_pointer_q == index);
 
+    // on the free clock, so that the skid buffer needs no second gate below the writer's
     arf_clock_gate u_entry_gate (
-      .clk(clk),
+      .clk(clk_free),
       .enable(entry_enable),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
@@ -245,19 +251,34 @@ module arf_ring_writer (
   assign fill_slot = slot;
   assign fill_region = group_q[5:2];
 
+  // the unit clock runs while a beat is offered or held, a zero fill is due, or a tick start ends
+  assign busy = (count_q != 2'd0) | ~ready_q | filling_q | tick_start_q;
+
   // framing status
-  // the clear pulse spans two core cycles, and only its first cycle clears
-  always_ff @(posedge clk or negedge rst_n) begin
+  // a clear can come while the unit clock is stopped, so the flag and its edge register run on the
+  // free clock; the clear pulse spans two core cycles, and only its first cycle clears
+  arf_clock_gate u_framing_gate (
+    .clk(clk_free),
+    .enable(framing_error | clear_framing | clear_seen_q | ~rst_n),
+    .test_enable(test_open),
+    .gated_clk(framing_clk)
+  );
+
+  always_ff @(posedge framing_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_seen_q <= 1'b0;
       framing_q <= 1'b0;
-      framing_count_q <= 16'd0;
     end else begin
       clear_seen_q <= clear_framing;
       framing_q <= framing_error | (framing_q & ~(clear_framing & ~clear_seen_q));
-      if (framing_error & (framing_count_q != 16'hffff)) begin
-        framing_count_q <= framing_count_q + 16'd1;
-      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      framing_count_q <= 16'd0;
+    end else if (framing_error & (framing_count_q != 16'hffff)) begin
+      framing_count_q <= framing_count_q + 16'd1;
     end
   end
 

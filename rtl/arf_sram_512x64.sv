@@ -1,11 +1,15 @@
 module arf_sram_512x64 (
   input  logic        clk,
+  input  logic        clk_free,
+  input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_open,
   input  logic        request,
   input  logic        write,
   input  logic [8:0]  address,
   input  logic [63:0] write_data,
-  output logic [63:0] read_data
+  output logic [63:0] read_data,
+  output logic        busy
 );
 
   logic        request_q;
@@ -17,15 +21,26 @@ module arf_sram_512x64 (
   logic [63:0] macro_read_data;
   logic        address_clk;
   logic        data_clk;
+  logic        macro_clk;
   logic        capture_clk;
 
   // input registers
-  always_ff @(posedge clk) begin
-    request_q <= request;
-    write_enable_q <= request & write;
-    read_enable_q <= request & ~write;
-    read_done_q <= read_enable_q;
+  // reset, because the macro clock gate and the unit gates above take their enables from them
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_q <= 1'b0;
+      write_enable_q <= 1'b0;
+      read_enable_q <= 1'b0;
+      read_done_q <= 1'b0;
+    end else begin
+      request_q <= request;
+      write_enable_q <= request & write;
+      read_enable_q <= request & ~write;
+      read_done_q <= read_enable_q;
+    end
   end
+
+  assign busy = request_q | read_done_q;
 
   arf_clock_gate u_address_gate (
     .clk(clk),
@@ -49,8 +64,17 @@ module arf_sram_512x64 (
     write_data_q <= write_data;
   end
 
+  // macro clock
+  // the macro draws its clock energy on every edge, so it gets one only in a cycle with an access
+  arf_clock_gate u_macro_gate (
+    .clk(clk_free),
+    .enable(request_q),
+    .test_enable(test_open),
+    .gated_clk(macro_clk)
+  );
+
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
-    .A_CLK(clk),
+    .A_CLK(macro_clk),
     .A_MEN(request_q),
     .A_WEN(write_enable_q),
     .A_REN(read_enable_q),

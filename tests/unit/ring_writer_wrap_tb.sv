@@ -39,8 +39,10 @@ module ring_writer_wrap_tb;
 
   arf_ring_writer dut (
     .clk(clk),
+    .clk_free(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),
+    .test_open(1'b0),
     .rd_valid(rd_valid),
     .rd_ready(rd_ready),
     .rd_first(rd_first),
@@ -64,7 +66,8 @@ module ring_writer_wrap_tb;
     .clear_framing(1'b0),
     .status_framing(status_framing),
     .framing_count(framing_count),
-    .status_synced(status_synced)
+    .status_synced(status_synced),
+    .busy()
   );
 
   always #4 clk = ~clk;

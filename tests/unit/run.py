@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import re
 import subprocess
 import sys
 import time
@@ -13,6 +14,7 @@ ROOT = Path(__file__).resolve().parents[2]
 UNIT = ROOT / "tests" / "unit"
 PASS_LINE = "BENCH PASS"
 RUN_SECONDS = 300
+REFERENCE_PREFIX = "ref_"
 
 SRAM_MODELS = [
     "RM_IHPSG13_1P_512x64_c2_bm_bist.v",
@@ -63,6 +65,19 @@ BENCHES = {
         "runs": [["+verilator+rand+reset+2", f"+verilator+seed+{seed}", "+test=both_resets", "+period_ns=8.138"]
                  for seed in (1, 2, 3)],
     },
+    # the clock-gated RTL against the ungated RTL of revision 2, compared at every output in every cycle
+    "gated_equal": {
+        "top": "gated_equal_tb",
+        "rtl": None,
+        "sram": True,
+        "reference": "afe0a6c",
+        "plusargs": ["+verilator+rand+reset+0"],
+        "runs": [[f"+seed={seed}"] for seed in (1, 2, 3, 4, 5)]
+                + [[f"+case={name}"] for name in ("fabric_reset_idle", "w1c_idle", "strobe_idle",
+                                                   "core_reset_burst", "gates_open_in_test", "idle_quiet")],
+        # runs whose recorded stream is also held to the bit-exact model
+        "model": ["+case=strobe_idle", "+case=core_reset_burst"],
+    },
 }
 
 
@@ -78,15 +93,53 @@ def sram_models():
     return models
 
 
+def git(*arguments):
+    try:
+        result = subprocess.run(["git"] + list(arguments), cwd=ROOT, capture_output=True, text=True)
+    except OSError as error:
+        raise RuntimeError(f"git can't be run: {error}")
+    if result.returncode != 0:
+        raise RuntimeError(f"git {' '.join(arguments)} failed: {result.stderr.strip()}")
+    return result.stdout
+
+
+def reference_sources(commit, folder):
+    # every module and include of the old rtl/ gets the prefix, so that both designs link into one bench
+    folder.mkdir(parents=True, exist_ok=True)
+    paths = git("ls-tree", "--name-only", f"{commit}^{{commit}}", "rtl/").split()
+    if not paths:
+        raise RuntimeError(f"commit {commit} has no rtl/")
+    texts = {Path(path).name: git("show", f"{commit}:{path}") for path in paths}
+
+    modules = sorted({name for text in texts.values() for name in re.findall(r"^\s*module\s+(\w+)", text, re.M)})
+    module_pattern = re.compile(r"\b(" + "|".join(modules) + r")\b")
+    includes = [name for name in texts if name.endswith(".svh")]
+    sources = []
+    for name, text in texts.items():
+        text = module_pattern.sub(REFERENCE_PREFIX + r"\1", text)
+        for include in includes:
+            text = text.replace(f'"{include}"', f'"{REFERENCE_PREFIX}{include}"')
+        path = folder / (REFERENCE_PREFIX + name)
+        path.write_text(text)
+        if name.endswith(".sv"):
+            sources.append(path)
+    return sources
+
+
 def build(name, bench, rtl, work, threads):
     folder = work / name
     folder.mkdir(parents=True, exist_ok=True)
     sources = [rtl / file for file in (bench["rtl"] or design_files())]
+    includes = [f"-I{rtl}"]
+    if "reference" in bench:
+        reference = folder / "reference"
+        sources += reference_sources(bench["reference"], reference)
+        includes.append(f"-I{reference}")
     if bench["sram"]:
         sources += sram_models()
     sources += [UNIT / "sg13g2_slgcp_1.sv", bench.get("source", UNIT / f"{bench['top']}.sv")]
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-DFUNCTIONAL", "--timescale", "1ns/1ps",
-               "-j", str(threads), "--top-module", bench["top"], f"-I{rtl}", "--Mdir", str(folder / "obj_dir"),
+               "-j", str(threads), "--top-module", bench["top"]] + includes + ["--Mdir", str(folder / "obj_dir"),
                "-o", bench["top"]] + bench.get("flags", [])
     command += [str(path) for path in sources]
     log = folder / "build.log"
@@ -137,9 +190,22 @@ def run(binary, plusargs, log):
     return reason, seconds
 
 
+def model_check(stream, log):
+    command = [sys.executable, str(UNIT / "stream_check.py"), str(stream)]
+    result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT)
+    output = result.stdout.decode(errors="replace")
+    with open(log, "a") as handle:
+        handle.write(" ".join(command) + "\n" + output)
+    lines = output.strip().splitlines()
+    if result.returncode != 0 or not lines or not lines[-1].startswith("MODEL PASS"):
+        return lines[-1] if lines else f"model check exit code {result.returncode}"
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--only", nargs="*", choices=sorted(BENCHES), help="benches to run")
+    parser.add_argument("--runs", nargs="*", help="runs whose plusargs contain one of these texts (+case=idle_quiet)")
     parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="RTL folder (default rtl/)")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "unit", help="build folder")
     parser.add_argument("--threads", type=int, default=4, help="Verilator build jobs, at most 4")
@@ -153,6 +219,10 @@ def main():
     for name, bench in BENCHES.items():
         if args.only and name not in args.only:
             continue
+        runs = [plusargs for plusargs in bench["runs"]
+                if not args.runs or any(text in " ".join(plusargs) for text in args.runs)]
+        if not runs:
+            continue
         start = time.monotonic()
         try:
             binary, build_log = build(name, bench, rtl, work, threads)
@@ -160,15 +230,19 @@ def main():
         except RuntimeError as error:
             binary, problem = None, str(error)
         if binary is None:
-            for plusargs in bench["runs"]:
+            for plusargs in runs:
                 print(f"{name:18s} {' '.join(plusargs):20s} FAIL  {problem}")
                 failed += 1
             continue
         print(f"{name:18s} built in {time.monotonic() - start:.1f} s")
-        for plusargs in bench["runs"]:
+        for plusargs in runs:
             label = "_".join(arg.lstrip("+").replace("=", "_") for arg in plusargs) or "run"
             log = work / name / f"{label}.log"
-            reason, seconds = run(binary, plusargs, log)
+            stream = work / name / f"{label}.stream" if " ".join(plusargs) in bench.get("model", []) else None
+            extra = [f"+stream={stream}"] if stream else []
+            reason, seconds = run(binary, bench.get("plusargs", []) + plusargs + extra, log)
+            if reason is None and stream:
+                reason = model_check(stream, log)
             verdict = "PASS" if reason is None else f"FAIL  {reason}, see {log}"
             print(f"{name:18s} {' '.join(plusargs):20s} {seconds:6.1f} s  {verdict}")
             if reason is None:
