@@ -20,8 +20,11 @@ ROWS = ("clock tree", "spare cells", "tie cells", "physical", "ports", "unassign
 COLUMNS = ("registers", "clock gates", "logic", "macros", "ties", "physical")
 COLUMN_OF_KIND = {"register": "registers", "latch": "registers", "clock gate": "clock gates", "buffer": "logic",
                   "inverter": "logic", "logic": "logic", "macro": "macros", "tie": "ties", "physical": "physical"}
-LEVELS = ("root buffers and trunk", "gate copies", "leaf buffers below gates", "ungated leaf buffers",
-          "SRAM clock chains")
+LEVELS = ("root buffers and trunk", "unit gates", "unit trunks", "unit leaf buffers", "gate copies",
+          "leaf buffers below gates", "ungated leaf buffers", "SRAM clock chains")
+# gates at the top of a unit's subtree, named in the flow's setup, and the SRAM clock gates
+SETUP = Path(__file__).resolve().parents[1] / "flow" / "arf" / "setup.tcl"
+MACRO_GATE = re.compile(r"(^|\.)u_macro_gate\.u_cell$")
 SUM_TOLERANCE = 1e-9
 IDLE_SWITCHING_W = 1e-12
 LISTED = 20
@@ -423,6 +426,14 @@ class ClockNetwork:
 Sink = namedtuple("Sink", "instance pin net clock gate kind")
 
 
+def unit_gate_names(setup=SETUP):
+    """Instance names of the unit gates, from the flow's setup."""
+    match = re.search(r"^set unit_gates \{([^}]*)\}", Path(setup).read_text(), re.MULTILINE)
+    if not match or not match.group(1).split():
+        raise BreakdownError(f"no unit_gates in {setup}")
+    return {f"{name}.u_cell" for name in match.group(1).split()}
+
+
 def trace_clocks(netlist, spares):
     """Cells from each clock port through buffers, inverters and clock gates to register, latch and macro clock
     pins, and the level of each cell.
@@ -431,9 +442,12 @@ def trace_clocks(netlist, spares):
     ungated register clock pins is an ungated leaf buffer, one whose cone holds only macro clock pins is part of
     an SRAM clock chain, and any other (a gate copy in its cone, or both kinds of pin) is root or trunk. A gate
     copy, or a cell below one, whose cone holds only macro clock pins is also counted in the SRAM clock chains.
-    A dummy load (a clock buffer or inverter with its output open) takes the level of the cell that drives its
-    net, or leaf below gates on a gate copy's output. Spare clock gates that the change list did not take are
-    left out, since they belong to the spare cells."""
+    A unit gate, at the top of a unit's subtree, is a level of its own; below it, a cell with gate copies in its
+    cone is a unit trunk and one with only register clock pins a unit leaf buffer. An SRAM clock gate and the
+    cells below it are part of the SRAM clock chains. A dummy load (a clock buffer or inverter with its output
+    open) takes the level of the cell that drives its net, or leaf below gates on a gate copy's output. Spare
+    clock gates that the change list did not take are left out, since they belong to the spare cells."""
+    unit_gates = unit_gate_names()
     network = ClockNetwork()
     inputs = network.inputs
     outputs = network.outputs
@@ -501,11 +515,16 @@ def trace_clocks(netlist, spares):
         if net is None:
             continue
         kinds = cone[net]
-        if kinds == {"sram"}:
+        above = network.gate_above[inputs[name]]
+        if kinds == {"sram"} or MACRO_GATE.search(name):
             level = "SRAM clock chains"
+        elif name in unit_gates:
+            level = "unit gates"
         elif name in network.gates:
             level = "gate copies"
-        elif network.gate_above[inputs[name]] is not None:
+        elif above in unit_gates:
+            level = "unit trunks" if "gate" in kinds else "unit leaf buffers"
+        elif above is not None:
             level = "leaf buffers below gates"
         elif kinds == {"register"}:
             level = "ungated leaf buffers"
@@ -966,14 +985,16 @@ def idle_check(design, activity, power):
 
 # registers whose clock runs in idle, against the committed list
 
-IdleLine = namedtuple("IdleLine", "number pattern reason expression")
+IdleLine = namedtuple("IdleLine", "number pattern reason expression below")
 IdleClocks = namedtuple("IdleClocks", "window running listed unlisted unused")
 IDLE_PATTERN = re.compile(r"[\w.\[\]$*?]+")
 
 
 def read_idle_list(path):
     """Lines of an idle list in file order: a pattern over register and SRAM instance names, then its reason.
-    In a pattern * stands for any run of characters and ? for one; brackets and dots are plain characters."""
+    In a pattern * stands for any run of characters and ? for one; brackets and dots are plain characters. A
+    pattern written below:GATE matches the registers whose nearest clock gate above matches GATE, for registers
+    that synthesis names after a net of another unit."""
     lines = []
     patterns = {}
     for number, text in enumerate(Path(path).read_text().splitlines(), 1):
@@ -981,7 +1002,9 @@ def read_idle_list(path):
         if not words or words[0].startswith("#"):
             continue
         pattern = words[0]
-        if not IDLE_PATTERN.fullmatch(pattern):
+        below = pattern.startswith("below:")
+        name_pattern = pattern.removeprefix("below:")
+        if not IDLE_PATTERN.fullmatch(name_pattern):
             raise BreakdownError(f"{path}:{number}: '{pattern}' is not a pattern over plain instance names")
         if len(words) < 2:
             raise BreakdownError(f"{path}:{number}: {pattern} has no reason")
@@ -989,8 +1012,8 @@ def read_idle_list(path):
             raise BreakdownError(f"{path}:{number}: {pattern} is already on line {patterns[pattern]}")
         patterns[pattern] = number
         expression = re.compile("".join(".*" if part == "*" else "." if part == "?" else re.escape(part)
-                                        for part in re.split(r"([*?])", pattern)))
-        lines.append(IdleLine(number, pattern, words[1].strip(), expression))
+                                        for part in re.split(r"([*?])", name_pattern)))
+        lines.append(IdleLine(number, pattern, words[1].strip(), expression, below))
     return lines
 
 
@@ -1007,7 +1030,8 @@ def idle_clocks(design, activity, lines):
     listed = {line.number: [] for line in lines}
     unlisted = []
     for name in sorted(running):
-        line = next((line for line in lines if line.expression.fullmatch(name)), None)
+        line = next((line for line in lines
+                     if line.expression.fullmatch((running[name] or "") if line.below else name)), None)
         if line is None:
             unlisted.append((name, running[name]))
         else:

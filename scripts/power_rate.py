@@ -44,9 +44,10 @@ PORTS_SDC = ("set_driving_cell -lib_cell sg13g2_buf_4 -pin X -input_transition_r
              "[all_inputs]\nset_load -pin_load 0.020 [all_outputs]\n")
 MODE_SDC = ROOT / "constraints" / "arf_func.sdc"
 
-# the enable pin of the kit's clock gate, which the idle case ties high
+# the enable pin of the kit's clock gate, which the idle case ties high on the unit gate of the moment
+# loop, fit unit and output formatter
 GATE_ENABLE = "GATE"
-IDLE_CASE_GATE = "u_fit.u_total_gate.u_cell"
+IDLE_CASE_GATE = "u_loop_gate.u_cell"
 
 # set by --reuse: builds, runs and engine results already in the output folder are taken as they are
 REUSE = False

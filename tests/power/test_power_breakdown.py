@@ -286,6 +286,18 @@ def test_idle_clocks_gate_held_open():
     assert quiet.unlisted == [] and quiet.unused == []
 
 
+def test_idle_clocks_below_gate():
+    text = (CASE / "activity.tsv").read_text()
+    text = text.replace("gclk_a\t0\t0.0", "gclk_a\t246\t500.0").replace("clknet_leaf_1\t0\t0.0", "clknet_leaf_1\t246\t500.0")
+    activity = pb.read_activity(variant(text, "activity.tsv"))
+    listed = "u_b.*  counter and store\nu_f.sync_q_reg  synchronizer\nbelow:u_a.u_gate.u_cell*  registers of the gate\n"
+    lines = idle_list(listed)
+    assert lines[-1].below and lines[-1].pattern == "below:u_a.u_gate.u_cell*"
+    result = pb.idle_clocks(design(), activity, lines)
+    assert result.unlisted == [] and result.listed[lines[-1].number] == ["u_a.data_q[0]_reg", "u_a.data_q[1]_reg"]
+    raises("'below:u_a/u_gate' is not a pattern", lambda: idle_list(IDLE_LIST + "below:u_a/u_gate  a pin path\n"))
+
+
 def test_rst():
     loaded = design()
     text = pb.write_rst(pb.breakdown(loaded, power(loaded), pb.read_activity(CASE / "activity.tsv")))
