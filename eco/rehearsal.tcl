@@ -177,9 +177,9 @@ proc quarter {point} {
 set lines {}
 set used_nets {}
 
-# clone of a register: a spare flop of the same clock domain takes the register's data, enable and
-# reset, and some of its loads. Its clock passes the spare clock gate, so its data pin needs hold
-# room at both corners.
+# clones of registers: a spare flop of the same clock branch takes the register's data, enable and
+# reset, and some of its loads, once in a cluster below a unit gate and once in a cluster on the free
+# clock. Its clock passes the spare clock gate, so its data pin needs hold room at both corners.
 set clone_reach 80.0
 set clone_setup_slack 1.0
 set clone_hold_slack 0.5
@@ -193,90 +193,110 @@ foreach inst [$block getInsts] {
         if {$reach <= $clone_reach} { lappend candidates [list $reach $inst $cluster] }
     }
 }
-set clone ""
-foreach candidate [lsort -real -index 0 $candidates] {
-    lassign $candidate reach inst cluster
-    set flop [free_spare $cluster flop {D}]
-    set gate [free_spare $cluster gate {GATE}]
-    if {$flop eq "" || $gate eq ""} continue
-    set source [clock_source [[$inst findITerm CLK] getNet]]
-    if {$source eq "" || [lindex $source 0] ne [dict get $clusters $cluster clock] || [llength [lindex $source 1]] > 1} continue
-    set data [[$inst findITerm D] getNet]
-    set output [[$inst findITerm Q] getNet]
-    set reset [[$inst findITerm RESET_B] getNet]
-    if {$data eq "NULL" || $output eq "NULL" || $reset eq "NULL"} continue
-    if {[llength [$data getBTerms]] || [llength [$output getBTerms]] || [driver_of $data] eq ""} continue
-    if {[dict exists $network [$data getName]] || [load_count $data] >= $fanout_limit} continue
-    set spare_reset [[[$block findInst $flop] findITerm RESET_B] getNet]
-    set reset_driver [driver_of [root_net $reset]]
-    set reset_high [expr {$reset_driver ne "" && [[[$reset_driver getInst] getMaster] getName] eq [lindex $tie_high 0]}]
-    if {!$reset_high && ($spare_reset eq "NULL" || [root_net $reset] ne [root_net $spare_reset])} continue
 
-    set loads {}
-    set plain 1
-    foreach iterm [$output getITerms] {
-        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
-        if {[is_excluded [$iterm getInst]] || [[$iterm getMTerm] getName] in $control_pins} { set plain 0 }
-        lappend loads [list [distance [pin_place $iterm] [box_center [dict get $clusters $cluster box]]] $iterm]
+# the register's branch (its unit gate, or its port for the free clock) and the leaf gates below it
+proc clock_branch {source} {
+    lassign $source port gates
+    set top [lindex $gates end]
+    if {$top ne "" && [lsearch -exact $::unit_gates [regsub {\.u_cell$} [$top getName] ""]] >= 0} {
+        return [list [$top getName] [lrange $gates 0 end-1]]
     }
-    if {!$plain || [llength $loads] < 2} continue
-    set moved [lmap load [lrange [lsort -real -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]] { lindex $load 1 }]
+    return [list $port $gates]
+}
 
-    set gates [lindex $source 1]
-    set enable ""
-    set test_enable ""
-    if {[llength $gates]} {
-        set enable [[[lindex $gates 0] findITerm GATE] getNet]
-        set test_enable [[[lindex $gates 0] findITerm SCE] getNet]
-        if {$enable eq "NULL" || [load_count $enable] >= $fanout_limit} continue
+set clone_kinds {unit free}
+foreach kind $clone_kinds {
+    set clone ""
+    foreach candidate [lsort -real -index 0 $candidates] {
+        lassign $candidate reach inst cluster
+        set branch [dict get $clusters $cluster branch]
+        set free_branch [expr {$branch eq [dict get $clusters $cluster clock]}]
+        if {$free_branch != ($kind eq "free")} continue
+        if {[dict exists $used_nets [[[$inst findITerm D] getNet] getName]]} continue
+        set flop [free_spare $cluster flop {D}]
+        set gate [free_spare $cluster gate {GATE}]
+        if {$flop eq "" || $gate eq ""} continue
+        set source [clock_source [[$inst findITerm CLK] getNet]]
+        if {$source eq "" || [lindex $source 0] ne [dict get $clusters $cluster clock]} continue
+        lassign [clock_branch $source] register_branch gates
+        if {$register_branch ne $branch || [llength $gates] > 1} continue
+        set data [[$inst findITerm D] getNet]
+        set output [[$inst findITerm Q] getNet]
+        set reset [[$inst findITerm RESET_B] getNet]
+        if {$data eq "NULL" || $output eq "NULL" || $reset eq "NULL"} continue
+        if {[llength [$data getBTerms]] || [llength [$output getBTerms]] || [driver_of $data] eq ""} continue
+        if {[dict exists $network [$data getName]] || [load_count $data] >= $fanout_limit} continue
+        set spare_reset [[[$block findInst $flop] findITerm RESET_B] getNet]
+        set reset_driver [driver_of [root_net $reset]]
+        set reset_high [expr {$reset_driver ne "" && [[[$reset_driver getInst] getMaster] getName] eq [lindex $tie_high 0]}]
+        if {!$reset_high && ($spare_reset eq "NULL" || [root_net $reset] ne [root_net $spare_reset])} continue
+
+        set loads {}
+        set plain 1
+        foreach iterm [$output getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
+            if {[is_excluded [$iterm getInst]] || [[$iterm getMTerm] getName] in $control_pins} { set plain 0 }
+            lappend loads [list [distance [pin_place $iterm] [box_center [dict get $clusters $cluster box]]] $iterm]
+        }
+        if {!$plain || [llength $loads] < 2} continue
+        set moved [lmap load [lrange [lsort -real -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]] { lindex $load 1 }]
+
+        set enable ""
+        set test_enable ""
+        if {[llength $gates]} {
+            set enable [[[lindex $gates 0] findITerm GATE] getNet]
+            set test_enable [[[lindex $gates 0] findITerm SCE] getNet]
+            if {$enable eq "NULL" || [load_count $enable] >= $fanout_limit} continue
+        }
+
+        set data_slacks [worst_slacks [list [$inst findITerm D]]]
+        set load_slacks [worst_slacks $moved]
+        if {$data_slacks eq "" || $load_slacks eq ""} continue
+        if {[lindex $data_slacks 0] < $clone_setup_slack || [lindex $data_slacks 1] < $clone_hold_slack} continue
+        if {[lindex $load_slacks 0] < $clone_load_slack} continue
+        set clone [list $inst $cluster $reach $flop $gate $enable $test_enable $reset $reset_high $spare_reset $moved $loads $data_slacks $load_slacks $gates $branch]
+        break
     }
+    if {$clone eq ""} { error "rehearsal: no register to clone within $clone_reach um of a $kind cluster of its clock branch" }
 
-    set data_slacks [worst_slacks [list [$inst findITerm D]]]
-    set load_slacks [worst_slacks $moved]
-    if {$data_slacks eq "" || $load_slacks eq ""} continue
-    if {[lindex $data_slacks 0] < $clone_setup_slack || [lindex $data_slacks 1] < $clone_hold_slack} continue
-    if {[lindex $load_slacks 0] < $clone_load_slack} continue
-    set clone [list $inst $cluster $reach $flop $gate $enable $test_enable $reset $reset_high $spare_reset $moved $loads $data_slacks $load_slacks $gates]
-    break
-}
-if {$clone eq ""} { error "rehearsal: no register to clone within $clone_reach um of a cluster of its clock" }
+    lassign $clone inst cluster reach flop gate enable test_enable reset reset_high spare_reset moved loads data_slacks load_slacks gates branch
+    set name [$inst getName]
+    set prefix eco_clone_$kind
+    set gating [expr {$enable eq "" ? "no leaf gate" : "behind [[lindex $gates 0] getName]"}]
+    lappend lines "" "# clone of $name ([dict get $clusters $cluster clock], branch $branch, $gating) from cluster $cluster ([format %.0f $reach] um)"
+    lappend lines [format "# takes %d of its %d loads, data pin slack %.2f ns setup and %.2f ns hold, moved loads %.2f ns setup" \
+        [llength $moved] [llength $loads] {*}$data_slacks [lindex $load_slacks 0]]
+    lappend lines "net ${prefix}_q"
+    lappend lines "connect $flop/D [[[$inst findITerm D] getNet] getName]"
+    lappend lines "connect $flop/Q ${prefix}_q"
 
-lassign $clone inst cluster reach flop gate enable test_enable reset reset_high spare_reset moved loads data_slacks load_slacks gates
-set name [$inst getName]
-set gating [expr {$enable eq "" ? "ungated" : "behind [[lindex $gates 0] getName]"}]
-lappend lines "" "# clone of $name ([dict get $clusters $cluster clock], $gating) from cluster $cluster ([format %.0f $reach] um)"
-lappend lines [format "# takes %d of its %d loads, data pin slack %.2f ns setup and %.2f ns hold, moved loads %.2f ns setup" \
-    [llength $moved] [llength $loads] {*}$data_slacks [lindex $load_slacks 0]]
-lappend lines "net eco_clone_q"
-lappend lines "connect $flop/D [[[$inst findITerm D] getNet] getName]"
-lappend lines "connect $flop/Q eco_clone_q"
-
-# a register without reset has RESET_B tied high: the clone shares that tie where it has room, or
-# else takes the cluster's own tie-high cell
-set reset_room [expr {[load_count $reset] < $fanout_limit}]
-set high [expr {$enable eq "" || ($reset_high && $reset ne $spare_reset && !$reset_room)}]
-if {$high} {
-    lappend lines "net eco_clone_high"
-    lappend lines "connect [lindex [dict get $clusters $cluster cells tiehi] 0]/L_HI eco_clone_high"
-}
-if {$reset ne $spare_reset && $reset_room} {
-    lappend lines "connect $flop/RESET_B [$reset getName]"
-} elseif {$reset ne $spare_reset && $reset_high} {
-    lappend lines "connect $flop/RESET_B eco_clone_high"
-}
-if {$enable eq ""} {
-    lappend lines "connect $gate/GATE eco_clone_high"
-} else {
-    lappend lines "connect $gate/GATE [$enable getName]"
-    if {$test_enable ne "NULL" && [dict exists $network [$test_enable getName]] && [load_count $test_enable] < $fanout_limit} {
-        lappend lines "connect $gate/SCE [$test_enable getName]"
+    # a register without reset has RESET_B tied high: the clone shares that tie where it has room, or
+    # else takes the cluster's own tie-high cell
+    set reset_room [expr {[load_count $reset] < $fanout_limit}]
+    set high [expr {$enable eq "" || ($reset_high && $reset ne $spare_reset && !$reset_room)}]
+    if {$high} {
+        lappend lines "net ${prefix}_high"
+        lappend lines "connect [lindex [dict get $clusters $cluster cells tiehi] 0]/L_HI ${prefix}_high"
     }
+    if {$reset ne $spare_reset && $reset_room} {
+        lappend lines "connect $flop/RESET_B [$reset getName]"
+    } elseif {$reset ne $spare_reset && $reset_high} {
+        lappend lines "connect $flop/RESET_B ${prefix}_high"
+    }
+    if {$enable eq ""} {
+        lappend lines "connect $gate/GATE ${prefix}_high"
+    } else {
+        lappend lines "connect $gate/GATE [$enable getName]"
+        if {$test_enable ne "NULL" && [dict exists $network [$test_enable getName]] && [load_count $test_enable] < $fanout_limit} {
+            lappend lines "connect $gate/SCE [$test_enable getName]"
+        }
+    }
+    foreach iterm $moved {
+        lappend lines "move [pin_name $iterm] ${prefix}_q"
+    }
+    foreach pin {D Q} { dict set used_nets [[[$inst findITerm $pin] getNet] getName] 1 }
+    puts "rehearsal: clone of $name in cluster $cluster on branch $branch"
 }
-foreach iterm $moved {
-    lappend lines "move [pin_name $iterm] eco_clone_q"
-}
-foreach pin {D Q} { dict set used_nets [[[$inst findITerm $pin] getNet] getName] 1 }
-puts "rehearsal: clone of $name in cluster $cluster"
 
 # inverter pairs: in each quarter, a net near a cluster with two free inverters and room in its
 # slack. Two inverters and up to 150 um of detour cost well under 0.5 ns at the slow corner.

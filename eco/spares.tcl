@@ -1,5 +1,5 @@
 # clusters and cells of the flow's spares.json, checked against the open database. Returns a dict
-# with clusters (name -> clock, reset, box and cells) and cells (name -> cluster, function, master).
+# with clusters (name -> clock, branch, reset, box and cells) and cells (name -> cluster, function, master).
 proc read_spares {file} {
     set block [ord::get_db_block]
     if {![file exists $file]} { error "no spare record $file" }
@@ -11,9 +11,9 @@ proc read_spares {file} {
     set cells {}
     set cluster ""
     foreach line $lines {
-        if {[regexp {^\s*\{"name": "([^"]+)", "reason": "[^"]*", "clock": "([^"]+)", "reset": "([^"]+)", "box": \[([^\]]+)\], "cells": \[$} \
-                $line -> cluster clock reset box]} {
-            dict set clusters $cluster [dict create clock $clock reset $reset box [split [string map {" " ""} $box] ,] cells {}]
+        if {[regexp {^\s*\{"name": "([^"]+)", "reason": "[^"]*", "clock": "([^"]+)", "branch": "([^"]+)", "reset": "([^"]+)", "box": \[([^\]]+)\], "cells": \[$} \
+                $line -> cluster clock branch reset box]} {
+            dict set clusters $cluster [dict create clock $clock branch $branch reset $reset box [split [string map {" " ""} $box] ,] cells {}]
         } elseif {[regexp {^\s*\{"name": "([^"]+)", "master": "([^"]+)", "function": "([^"]+)", "x": [-0-9.]+, "y": [-0-9.]+, "orient": "[A-Z0-9]+"\},?$} \
                 $line -> name master function]} {
             if {$cluster eq ""} { error "$file: cell $name outside a cluster" }

@@ -50,7 +50,7 @@ def read_record(path):
             cells = {cell["name"]: (cell["master"], cell["function"], float(cell["x"]), float(cell["y"]),
                                     cell["orient"]) for cell in cluster["cells"]}
             clusters[cluster["name"]] = {"reason": cluster["reason"], "clock": cluster["clock"],
-                                         "reset": cluster["reset"], "box": [float(value) for value in cluster["box"]],
+                                         "branch": cluster["branch"], "reset": cluster["reset"], "box": [float(value) for value in cluster["box"]],
                                          "cells": cells}
     except (ValueError, KeyError, TypeError) as error:
         raise CheckFailed(f"unparsed spare record {path}: {type(error).__name__} {error}")
@@ -285,10 +285,12 @@ def check_connections(design, clusters, reset_roots, changes, problems):
                     continue
                 entry = design.nets[net]
                 if (function, pin) == ("gate", "CLK"):
-                    wanted = clusters[cluster]["clock"]
-                    if entry["root"][:2] != ("port", wanted) or entry["root"][2] % 2:
+                    # a cluster on the free clock hangs on its port's tree, any other on its unit gate's
+                    branch = clusters[cluster]["branch"]
+                    wanted = ("port", branch) if branch == clusters[cluster]["clock"] else ("cell", f"{branch}/GCLK")
+                    if entry["root"][:2] != wanted or entry["root"][2] % 2:
                         problems.add("clock", f"{name}/{pin} is clocked from {' '.join(map(str, entry['root']))}, "
-                                              f"not from {wanted} through buffers")
+                                              f"not from {' '.join(wanted)} through buffers")
                 elif (function, pin) == ("flop", "CLK"):
                     drivers = [(inst, driver_pin) for inst, driver_pin, _ in entry["drivers"]]
                     if net != f"spare_{cluster}_gclk" or drivers != [(f"spare_{cluster}_gate_0", "GCLK")]:

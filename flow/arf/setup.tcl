@@ -106,6 +106,8 @@ set spare_mix {
 }
 set spare_dense_units {u_axil_regs u_blank_seq u_fit u_out_fmt}
 set spare_dense_distance 100.0
+# clusters kept on the free core clock for changes to logic that runs in idle
+set spare_free_clusters 6
 
 # scan enable and test mode trees: nets of at most seven loads by location, which leaves room for
 # one antenna diode under the fanout limit of 8, held to 0.2 pF of estimated load, two thirds of the
@@ -127,6 +129,12 @@ set clock_tree_buffer sg13g2_buf_4
 set clock_leaf_buffer sg13g2_buf_2
 set clock_lane_buffer sg13g2_buf_8
 set clock_gate_cell sg13g2_slgcp_1
+# gates at the top of a unit's subtree, each one cell near its clock pin with a tree of its own below
+# it, and the SRAM clock gates, each at the head of its macro's lane. The writer's and the stimulus
+# pipeline's gates take their enables from input ports, whose budgets count from the registers'
+# clock, so they are copied among their registers like leaf gates.
+set unit_gates {u_ring_gate u_loop_gate u_fabric_gate}
+set macro_gate_pattern {*u_macro_gate?u_cell}
 set clock_leaf_sinks 8
 set clock_leaf_diameter 60
 set clock_leaf_budget 0.050
@@ -141,6 +149,11 @@ set balance_passes 5
 set clock_upsizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # the fabric root stops 50 to 150 ps early, since routing delays the long fabric trunk by about 0.1 ns more
 set clock_tree_match 0.15
+# a register leaf buffer moves onto a gate copy's net only this near, so that a branch with few gate
+# copies keeps its own register tree
+set clock_merge_reach 150.0
+# branches of one clock are delayed at their roots to within this of the latest one's mean
+set branch_match 0.05
 set fabric_delay_limit 20
 
 # timing repair; the slew limit is the flow's own and keeps weak port buffers from driving long nets

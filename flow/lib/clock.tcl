@@ -97,6 +97,8 @@ proc group_entry {register} {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
         if {$driver eq ""} break
+        # a unit gate heads a whole branch, whose groups are the leaf buffers below it
+        if {[is_top_gate $driver]} break
         if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1"} { return [$driver findITerm CLK] }
         if {$entry eq ""} { set entry [$driver findITerm A] }
         set net [[$driver findITerm A] getNet]
@@ -198,6 +200,55 @@ proc net_driver {net} {
     return ""
 }
 
+# the mean insertion of each branch of a clock at the slow corner: its free branch and each unit gate
+proc branch_means {clock {counts ""}} {
+    set times {}
+    dict for {pin time} [clock_arrivals $clock slow] {
+        set inst [sta::sta_to_db_inst [[get_pins $pin] instance]]
+        if {[[$inst getMaster] isBlock]} continue
+        dict lappend times [clock_domain [[$inst findITerm CLK] getNet]] $time
+    }
+    set means {}
+    dict for {branch values} $times {
+        dict set means $branch [mean $values]
+        if {$counts ne ""} { upvar $counts sizes; dict set sizes $branch [llength $values] }
+    }
+    return $means
+}
+
+# the root of each branch that comes out early delayed by buffers ahead of its root buffer, until its
+# mean insertion lies within match of the largest branch's at the slow corner; a late branch is left
+# to the group balance
+proc delay_branches {clock match limit parasitics} {
+    set block [ord::get_db_block]
+    estimate_parasitics $parasitics
+    set sizes {}
+    set means [branch_means $clock sizes]
+    set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing $sizes] 0]
+    set latest [dict get $means $largest]
+    set delays 0
+    dict for {branch mean} $means {
+        if {[$block findBTerm $branch] ne "NULL"} {
+            set root [$block findInst clkbuf_free_$branch]
+        } else {
+            set root [$block findInst clkbuf_unit_[regsub {\.u_cell$} $branch ""]]
+        }
+        if {$root eq "NULL"} { error "clock: no root buffer of branch $branch" }
+        set added 0
+        while {$latest - $mean > $match} {
+            if {$added == $limit} { error "clock: branch $branch still at $mean ns against $latest ns after $added delay buffers" }
+            set input [$root findITerm A]
+            buffer_pins [$input getNet] [list $input] branch_delay
+            incr added
+            estimate_parasitics $parasitics
+            set mean [dict get [branch_means $clock] $branch]
+        }
+        puts [format "clock: %s branch %s, %d delay buffers, mean insertion %.3f ns against %.3f ns" $clock $branch $added $mean $latest]
+        incr delays $added
+    }
+    return $delays
+}
+
 # the fabric root delayed until the tree's mean insertion meets the core tree's at the slow corner
 proc delay_fabric_root {match limit parasitics} {
     set bterm [[ord::get_db_block] findBTerm clk_fabric]
@@ -279,6 +330,40 @@ proc split_clock_gate {gate limit budget} {
     return [expr {$copy - 1}]
 }
 
+# the unit gates and SRAM clock gates of the RTL, which are not copied at the leaves
+proc unit_gate_insts {} {
+    global unit_gates
+    set block [ord::get_db_block]
+    set insts {}
+    foreach name $unit_gates {
+        set inst [$block findInst $name.u_cell]
+        if {$inst eq "NULL"} { error "clock: no unit gate $name.u_cell" }
+        lappend insts $inst
+    }
+    return $insts
+}
+
+proc is_top_gate {inst} {
+    global unit_gates macro_gate_pattern
+    set name [$inst getName]
+    return [expr {[lsearch -exact [lmap gate $unit_gates { string cat $gate .u_cell }] $name] >= 0
+                  || [string match $macro_gate_pattern $name]}]
+}
+
+# the subtree that a clock net belongs to: the unit gate that it hangs below, or the clock port
+proc clock_domain {net} {
+    while {![llength [$net getBTerms]]} {
+        set driver [net_driver $net]
+        if {$driver eq ""} { return "" }
+        if {[is_top_gate $driver]} { return [$driver getName] }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+
 # the clock port at the root of a clock net
 proc clock_port {net} {
     while {![llength [$net getBTerms]]} {
@@ -298,7 +383,7 @@ proc clock_port {net} {
 # leaf buffers of the ungated register trees moved onto the nets that drive clock gates, so that every
 # register lies one leaf driver below the same level of its clock's tree; the register tree above
 # them is then removed
-proc merge_register_leaves {gate_master limit} {
+proc merge_register_leaves {gate_master limit reach} {
     set block [ord::get_db_block]
     set hosts {}
     set leaves {}
@@ -329,15 +414,14 @@ proc merge_register_leaves {gate_master limit} {
         }
         if {$gates && !$flops && !$others && $gates + [llength $dummies] < $limit} {
             lassign [$output getAvgXY] found x y
-            dict set hosts [$net getName] [list $net [expr {$limit - $gates - [llength $dummies]}] [microns $x] [microns $y] [clock_port $net]]
+            dict set hosts [$net getName] [list $net [expr {$limit - $gates - [llength $dummies]}] [microns $x] [microns $y] [clock_domain $net]]
         } elseif {$flops && !$gates && !$others && ![behind_clock_gate $inst $gate_master] && ![drives_gates [[$inst findITerm A] getNet] $gate_master]} {
-            lappend leaves [list $inst [clock_port $net] $dummies]
+            lappend leaves [list $inst [clock_domain $net] $dummies]
         }
     }
     set moved 0
     foreach entry $leaves {
         lassign $entry leaf port dummies
-        foreach dummy $dummies { odb::dbInst_destroy $dummy }
         lassign [$leaf getLocation] x y
         set x [microns $x]
         set y [microns $y]
@@ -346,11 +430,14 @@ proc merge_register_leaves {gate_master limit} {
             lassign $host net free host_x host_y host_port
             if {!$free || $host_port ne $port} continue
             set distance [expr {abs($host_x - $x) + abs($host_y - $y)}]
+            if {$distance > $reach} continue
             if {$best eq "" || $distance < [lindex $best 1]} { set best [list $name $distance] }
         }
-        if {$best eq ""} { error "clock: no clock gate net left for leaf [$leaf getName]" }
+        # a branch with too few gate nets keeps the rest of its register tree
+        if {$best eq ""} continue
         set name [lindex $best 0]
         lassign [dict get $hosts $name] net free host_x host_y host_port
+        foreach dummy $dummies { odb::dbInst_destroy $dummy }
         [$leaf findITerm A] disconnect
         [$leaf findITerm A] connect $net
         dict set hosts $name [list $net [expr {$free - 1}] $host_x $host_y $host_port]

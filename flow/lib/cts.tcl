@@ -15,6 +15,7 @@ estimate_parasitics -placement
 report_to $reports/10_cts_trees.txt {
     report_clock_trees slow
     report_clock_trees fast
+    report_clock_branches slow
 }
 
 repair_timing -setup -setup_margin $setup_margin

@@ -25,6 +25,25 @@ proc reroute_moved {} {
     global_route -end_incremental -allow_congestion
 }
 
+# the resizer can string dozens of rebuffer cells one after another on a side path and still miss
+# it; such chains are taken out again before hold repair
+proc remove_rebuffer_chains {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        set driver [net_driver [[$inst findITerm A] getNet]]
+        set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+        if {($driver ne "" && [string match rebuffer* [$driver getName]])
+            || ([llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]])} {
+            lappend names [$inst getName]
+        }
+    }
+    # remove_buffers with no names strips every buffer, the clock trees too
+    if {[llength $names]} { remove_buffers {*}$names }
+    puts "global route: [llength $names] chained rebuffer cells removed"
+    return [llength $names]
+}
+
 proc repair_and_reroute {} {
     global setup_margin hold_margin
     estimate_parasitics -global_routing
@@ -32,6 +51,7 @@ proc repair_and_reroute {} {
     reroute_moved
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin $setup_margin
+    if {[remove_rebuffer_chains]} { estimate_parasitics -global_routing }
     repair_timing -hold -hold_margin $hold_margin
     reroute_moved
 }

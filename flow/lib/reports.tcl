@@ -58,6 +58,49 @@ proc report_clock_trees {corner} {
         [expr {[dict get $means clk_fabric] - [dict get $means clk_core]}]]
 }
 
+# the tree by branch: the free clock of each port and each unit gate's subtree, with its registers,
+# leaf gate copies, buffers and dummy loads, and the registers' insertion at the corner
+proc report_clock_branches {corner} {
+    set block [ord::get_db_block]
+    set rows {}
+    foreach clock {clk_core clk_fabric} {
+        dict for {pin time} [clock_arrivals $clock $corner] {
+            set inst [sta::sta_to_db_inst [[get_pins $pin] instance]]
+            if {[[$inst getMaster] isBlock]} continue
+            set branch [clock_domain [[$inst findITerm CLK] getNet]]
+            dict incr rows "$branch registers"
+            dict lappend rows "$branch times" $time
+        }
+    }
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master eq "sg13g2_slgcp_1"} {
+            if {[is_top_gate $inst] || [string match spare_* [$inst getName]]} continue
+            set kind gates
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^sg13g2_(buf|inv)_} $master] && [[$inst findITerm A] getNet] ne "NULL"
+                  && [[[$inst findITerm A] getNet] getSigType] eq "CLOCK"} {
+            set kind [expr {[is_dummy_load $inst] ? "dummies" : "buffers"}]
+            set net [[$inst findITerm A] getNet]
+        } else {
+            continue
+        }
+        if {$net eq "NULL"} continue
+        dict incr rows "[clock_domain $net] $kind"
+    }
+    set branches [lsort -unique [lmap key [dict keys $rows] { lindex $key 0 }]]
+    puts [format "%-22s %9s %7s %8s %8s %8s %8s %8s" branch registers gates buffers dummies min mean max]
+    foreach branch $branches {
+        set times [expr {[dict exists $rows "$branch times"] ? [dict get $rows "$branch times"] : {}}]
+        set counts [lmap kind {registers gates buffers dummies} { expr {[dict exists $rows "$branch $kind"] ? [dict get $rows "$branch $kind"] : 0} }]
+        set stats {0 0 0}
+        if {[llength $times]} {
+            set stats [list [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
+        }
+        puts [format "%-22s %9d %7d %8d %8d %8.3f %8.3f %8.3f" $branch {*}$counts {*}$stats]
+    }
+}
+
 # functional-mode figures: setup at both corners, hold at both, and the moment loop on its own
 proc report_timing_summary {} {
     global moment_loop_registers

@@ -171,7 +171,8 @@ proc tree_attach {port driver loads} {
     tree_attach $port $driver $repeaters
 }
 
-# the loads of a port's network, its buffers removed; an inverter in it would flip the loads' sense
+# the loads of a port's network, its buffers removed. An inverter is a load like any logic cell,
+# since synthesis may share one port's inversion between the reset bypass and the gates' test enable.
 proc strip_port_network {port {strip 1}} {
     global scan_tree_sink_cap
     set block [ord::get_db_block]
@@ -186,7 +187,6 @@ proc strip_port_network {port {strip 1}} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[string match sg13g2_inv_* $master]} { error "scan tree: inverter [$inst getName] in the $port network" }
             if {[string match sg13g2_buf_* $master]} {
                 lappend buffers $inst
                 set output [[$inst findITerm X] getNet]

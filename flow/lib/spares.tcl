@@ -180,15 +180,18 @@ while 1 {
     }]
 }
 
-# each cluster takes the clock and reset of most of its nearest registers
+# each cluster takes the clock branch and reset of most of its nearest registers: the unit gate that
+# they hang below, or the free clock
 set registers {}
 foreach inst [$block getInsts] {
     if {![is_flop $inst]} continue
-    set clock [clock_port [[$inst findITerm CLK] getNet]]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set clock [clock_port $clock_net]
+    set branch [clock_domain $clock_net]
     set reset [[$inst findITerm RESET_B] getNet]
-    if {$clock eq "" || $reset eq "NULL"} continue
+    if {$clock eq "" || $branch eq "" || $reset eq "NULL"} continue
     lassign [$inst getLocation] x y
-    lappend registers [list [microns $x] [microns $y] $clock $reset]
+    lappend registers [list [microns $x] [microns $y] $clock $reset $branch]
 }
 
 # the reset of a domain is the net that most of its registers with a reset share
@@ -209,17 +212,51 @@ foreach clock {clk_core clk_fabric} {
     puts "spares: $clock registers reset by [dict get $domain_reset $clock]"
 }
 
-proc cluster_clock {box} {
+# the branch that most of the 16 nearest registers share, with the number of free ones among them
+proc cluster_branch {box} {
     global registers
     lassign $box x1 y1 x2 y2
     set x [expr {($x1 + $x2) / 2.0}]
     set y [expr {($y1 + $y2) / 2.0}]
     set nearest [lrange [lsort -real -index 0 [lmap register $registers {
-        list [expr {abs([lindex $register 0] - $x) + abs([lindex $register 1] - $y)}] [lindex $register 2]
+        list [expr {abs([lindex $register 0] - $x) + abs([lindex $register 1] - $y)}] [lindex $register 4]
     }]] 0 15]
     set votes {}
-    foreach entry $nearest { dict incr votes [lindex $entry 1] }
-    return [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    set free 0
+    foreach entry $nearest {
+        dict incr votes [lindex $entry 1]
+        if {[lindex $entry 1] eq "clk_core"} { incr free }
+    }
+    return [list [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0] $free]
+}
+
+# branches of all clusters; where fewer than spare_free_clusters fall on the free core clock, those
+# with the most free registers near them move to it, so that logic that must run in idle has spares
+set branches {}
+set free_votes {}
+foreach cluster $clusters {
+    lassign [cluster_branch [lindex $cluster 0]] branch free
+    lappend branches $branch
+    lappend free_votes $free
+}
+set free_count [llength [lsearch -all -exact $branches clk_core]]
+set candidates {}
+foreach index [lsearch -all -not -exact $branches clk_fabric] {
+    if {[lindex $branches $index] ne "clk_core"} { lappend candidates [list $index [lindex $free_votes $index]] }
+}
+foreach candidate [lsort -integer -decreasing -index 1 $candidates] {
+    if {$free_count >= $spare_free_clusters} break
+    lset branches [lindex $candidate 0] clk_core
+    incr free_count
+}
+puts "spares: [llength [lsearch -all -exact $branches clk_core]] clusters on the free clk_core branch"
+
+# the clock net of a branch: a unit gate's output, or the clock port's net
+proc branch_net {branch} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm $branch]
+    if {$port ne "NULL"} { return [$port getNet] }
+    return [[[$block findInst $branch] findITerm GCLK] getNet]
 }
 
 proc row_orient {y} {
@@ -239,8 +276,9 @@ foreach cluster $clusters {
     lassign $cluster box reason
     lassign $box box_x1 box_y1 box_x2 box_y2
     set name [format c%02d $cluster_index]
-    set clock [cluster_clock $box]
-    set clock_net [[$block findBTerm $clock] getNet]
+    set branch [lindex $branches $cluster_index]
+    set clock_net [branch_net $branch]
+    set clock [clock_port $clock_net]
     set reset_net [$block findNet [dict get $domain_reset $clock]]
 
     set insts {}
@@ -293,8 +331,8 @@ foreach cluster $clusters {
     }
 
     set separator [expr {$cluster_index < [llength $clusters] - 1 ? "," : ""}]
-    puts $record [format "    {\"name\": \"%s\", \"reason\": \"%s\", \"clock\": \"%s\", \"reset\": \"%s\", \"box\": \[%.3f, %.3f, %.3f, %.3f\], \"cells\": \[" \
-        $name $reason $clock [$reset_net getName] $box_x1 $box_y1 $box_x2 $box_y2]
+    puts $record [format "    {\"name\": \"%s\", \"reason\": \"%s\", \"clock\": \"%s\", \"branch\": \"%s\", \"reset\": \"%s\", \"box\": \[%.3f, %.3f, %.3f, %.3f\], \"cells\": \[" \
+        $name $reason $clock $branch [$reset_net getName] $box_x1 $box_y1 $box_x2 $box_y2]
     set entries {}
     dict for {key inst} $insts {
         lassign [$inst getLocation] x y
