@@ -268,3 +268,13 @@ clock tree they use ideal clocks and placement-estimated wires.
      - 0
      - 937,459
      - 57,630
+   * - rev3-tree
+     - f46488b
+     - revision 3 through the tree stage, with power at synthesis and at the tree stage; global route failed on a rebuffer chain
+     - +0.043
+     - 0.000
+     - +0.016
+     - not routed
+     - not run
+     - 936,657
+     - not kept

@@ -16,13 +16,36 @@ pattern bus through three register stages.
 
 Main holds release 2.0 in development: revision 3, the power cut at its causes
 on all layers, on release 1.0's outline, pins and pin order. Revision 2's
-function (STATUS.SATURATED and ID 0x41524632) is now part of rtl/, and tb/ is
-revision 2's bench, equal to the locked one. The power changes, revision 3's
-database and its sign-off are not done yet, so every figure below is release
-1.3's, from the runs it names on release 1.3's database; `make signoff` on main
-builds revision 3 from rtl/ and has not been run on it. Release 1.3 and
-revision 2's ECO build (`make rev2`, its patch, change list and sign-off
-configuration) are at commit 396117a.
+function (STATUS.SATURATED and ID 0x41524632) is part of rtl/, and tb/ is
+revision 2's bench, equal to the locked one. Release 1.3 and revision 2's ECO
+build (`make rev2`, its patch, change list and sign-off configuration) are at
+commit 396117a.
+
+Revision 3's RTL gates the clock at the top of the moment loop (with the fit
+unit and output formatter), ring and register file subtrees, and on the
+writer and the stimulus pipeline, clocks each register group only in cycles in
+which its next value can differ, and gates each SRAM's clock by its registered
+request (specification, section Clock gating). The locked bench passes on it,
+and the unit bench gated_equal finds every output equal in every cycle to the
+ungated RTL of commit afe0a6c. Revision 3's database is not finished: the flow
+runs through the tree stage, and global routing and everything after it have
+not yet passed on it, so it has no sign-off, and `make signoff` on main has
+not been run. The figures of revision 3 so far, with the measurement bench's
+activity and the SRAM clock energy counted by enable state (runs/rev3-tree.rst):
+
+| figure | release 1.3, final database | revision 3, synthesis, no wires | revision 3, tree stage | revision 3 target |
+|---|---|---|---|---|
+| idle, both clocks running | 12.67 mW | 0.36 mW | 2.69 mW | at most 4.0 mW |
+| one frame at the operating rate, beats at the tick's start | 16.70 mW | 4.34 mW | 7.48 mW | at most 8.5 mW |
+| peak, a frame's processing phase | 63.64 mW | 50.40 mW | 61.47 mW | reported |
+| registers and SRAMs clocked in idle | 508 | 81, each listed | 81, each listed | each listed with its reason |
+| setup slack, slow corner | +0.225 ns | | +0.043 ns | +0.120 ns at sign-off |
+
+Revision 2's RTL without the gates, run through the same flow to the tree
+stage and measured the same way, gives 12.21 mW in idle and 16.33 mW for a
+frame, within 4% of release 1.3's final figures.
+At synthesis the clock has no tree, so those figures leave out the trunk.
+The rest of this README describes release 1.3 unless it says otherwise.
 
 ## Release 1.3 (delivered)
 
@@ -157,6 +180,25 @@ tb/ (the fold of revision 2 for revision 3).
 
 Open, each with its reason:
 
+- Revision 3 (release 2.0) has no routed database: its first global route
+  ended at -0.684 ns setup on a chain of rebuffer cells (run rev3-tree), and
+  the flow's removal of such chains has not yet been run through. Sign-off,
+  `make power-rate` on a final database, the hand-off views and the
+  integration notes for release 2.0 wait for it.
+- Mutants of revision 3's RTL: 25 of 30 drawn over all modules are caught,
+  26 needed, and 18 of 20 in control logic. The gating changed the draw, and
+  three of the five survivors are new: ring_busy stuck at 1 in the ring
+  gate's enable (no output changes), the zero fill's slot compare of slot 23
+  stuck at 1, and MASK_LOST's hold term stuck at 0. The unit bench
+  gated_equal catches all three, but sign-off counts only the locked bench,
+  which revision 3 does not change. The row `arf:mutants:all` in
+  signoff/pending gives the reason.
+- Revision 3's sign-off workload budget of 44.0 mW is expected to stay open
+  (about 51 mW, finding V4): the ring reads that the result does not use
+  (8,652 of 11,536 a frame, about 12 mW on the workload and 16 mW at peak)
+  stay, because a word buffer of 2,300 flops or more breaks 54% utilization on
+  the frozen outline. A ring that holds four ticks of one channel in a word,
+  written with the macros' bit masks, would remove them in a later revision.
 - The core tree's register skew is 0.587 ns at the slow corner in the base
   and 0.766 ns in revision 2, whose taken spare registers are clocked outside
   the balance (release-1.3), against release 1.1's target of 0.30 ns (0.730 ns
@@ -192,12 +234,22 @@ Open, each with its reason:
 
 ## Known weaknesses
 
+- Revision 3: five one-term weakenings of gate enables tried against
+  gated_equal change no output and no idle count, because other terms of the
+  same enable already cover them: `tick_start_q` in the writer's busy term,
+  the framing and lag clear edge registers in their gates' enables,
+  `return_q` in the output formatter's busy term and the loop position term
+  in the sequencer's. They are counted apart from the bench's survivors.
+- Revision 3's unit gates at the clock pins take their enables across the die
+  from the units, and the moment loop's and ring's gates had +0.06 to
+  +0.09 ns of setup at the tree stage (rev3-tree), the least of any group.
+- Revision 3's idle power at the tree stage is mostly the free core branch's
+  trunk (1.93 of 2.69 mW), which reaches leaf gates all over the die.
 - Mutants: the sign-off benches catch 28 of 30 drawn mutants over all
   modules and 18 of 20 in control logic (release-1.3, both configurations). No
-  drawn mutant falls in revision 2's new logic, whose faults were tried by hand
-  while the bench was written and are not repeated by any project script
-  (finding R15, carried to revision 3). The
-  survivors:
+  drawn mutant falls in revision 2's logic; its twelve faults are scripted
+  mutants on main, each caught by the locked bench (`make saturated-mutants`,
+  finding R15). The survivors:
   - The ring's bank-5 hit with an emit read on bank 4 is proved never to
     change an enabled read stream's sample (proof pacing_ring_read). That the
     moment loop ignores samples of streams that were not enabled rests on
@@ -255,7 +307,8 @@ Open, each with its reason:
 
 | command | what it does |
 |---|---|
-| `make ci` | model tests, vector check, unit benches, X check, proofs, `signoff run --only lock,design,bench,mutants,coverage`, the power measurement bench on the RTL with the power script's bad inputs (`make power-rate-ci`), the flow through global placement with its checks, and `signoff run --early` |
+| `make ci` | model tests, vector check, unit benches (gated_equal among them), X check, proofs, the saturation status mutants, `signoff run --only lock,design,bench,mutants,coverage`, the power measurement bench on the RTL with the power script's bad inputs (`make power-rate-ci`), the flow through global placement with its checks, the idle case on the synthesis netlist, and `signoff run --early` |
+| `make saturated-mutants` | the twelve scripted faults of the SATURATED flag, its clear request and the ID and STATUS read words, each of which the locked bench must catch, and the runner's bad inputs |
 | `make flow` | synthesis to GDS in build/flow/arf, with timing at both corners and the worst path of each path group |
 | `make checks` | the project's own checks on the final database, the scan enable network with `scan_en` free among them |
 | `make tree-power` | the tree stage's power at the typical corner with the workload activity of a sign-off run, to judge a tree before routing |
