@@ -176,7 +176,9 @@ two-frames-ahead arm removed, each by a proof) and R7 (the fit unit's constant
 register bits folded into the RTL). The sizes of the release are in the
 specification, section RTL freeze. In release 1.3 revision 2's change was a
 patch applied to a copy in the build folder; on main it is part of rtl/ and
-tb/ (the fold of revision 2 for revision 3).
+tb/ (the fold of revision 2 for revision 3). Revision 3's clock gating takes
+its reasons from the ranked causes of run power-rate and the plan review's
+findings V1 to V3, as its commit gives them.
 
 Open, each with its reason:
 
