@@ -38,8 +38,22 @@ proc remove_rebuffer_chains {} {
             lappend names [$inst getName]
         }
     }
-    # remove_buffers with no names strips every buffer, the clock trees too
-    if {[llength $names]} { remove_buffers {*}$names }
+    # the resizer's remove_buffers crashes here, so each is taken out in the database: its loads move
+    # onto its input net
+    set block [ord::get_db_block]
+    foreach name $names {
+        set inst [$block findInst $name]
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        foreach iterm [$inst getITerms] { $iterm disconnect }
+        foreach iterm [$output getITerms] {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        foreach bterm [$output getBTerms] { $bterm connect $input }
+        odb::dbNet_destroy $output
+        odb::dbInst_destroy $inst
+    }
     puts "global route: [llength $names] chained rebuffer cells removed"
     return [llength $names]
 }
