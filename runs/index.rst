@@ -278,3 +278,13 @@ clock tree they use ideal clocks and placement-estimated wires.
      - not run
      - 936,657
      - not kept
+   * - rev3-route
+     - 69d6159
+     - revision 3 routed with two ECO rounds, own checks, sign-off run in part, power at the operating rate (its phase check failed)
+     - +0.161
+     - 0.000
+     - +0.055
+     - 0
+     - not finished
+     - not kept
+     - not kept

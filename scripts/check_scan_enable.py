@@ -13,6 +13,7 @@ from check_tools import ROOT, CheckFailed, guarded, openroad, report, require, r
 NAME = "check-scan-enable"
 CORNERS = ("slow", "fast")
 PORTS = ("scan_en", "test_mode")
+ANTENNA = "sg13g2_antennanp"
 SECTIONS = ("max slew", "max capacitance")
 NUMBER = r"-?[0-9.]+"
 
@@ -150,7 +151,10 @@ def compare_stages(stages):
             cells = found[port]["cells"]
             changes[stage, port] = {
                 "planned": sorted(name for name in cells if name in planned),
-                "added": sorted(name for name in cells if name not in planned),
+                # the router's antenna repair may put a diode on a planned net; it loads the net, which
+                # the slew and settling figures hold, but changes no repeater
+                "added": sorted(name for name in cells if name not in planned and cells[name] != ANTENNA),
+                "diodes": sorted(name for name in cells if name not in planned and cells[name] == ANTENNA),
                 "resized": sorted(name for name in cells if name in planned and cells[name] != planned[name]),
                 "removed": sorted(name for name in planned if name not in cells),
                 "loads": found[port]["loads"],
@@ -255,6 +259,8 @@ def check():
                     notes.append(f"{stage} changes {port}'s repaired net: {len(change['added'])} added, "
                                  f"{len(change['resized'])} resized, {len(change['removed'])} removed")
                 continue
+            if change["diodes"]:
+                notes.append(f"{stage} has {plural(len(change['diodes']), 'antenna diode')} on {port}'s planned tree")
             if change["added"]:
                 failures.append(f"{stage} adds {plural(len(change['added']), 'cell')} to {port}")
             if change["resized"]:

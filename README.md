@@ -27,25 +27,30 @@ writer and the stimulus pipeline, clocks each register group only in cycles in
 which its next value can differ, and gates each SRAM's clock by its registered
 request (specification, section Clock gating). The locked bench passes on it,
 and the unit bench gated_equal finds every output equal in every cycle to the
-ungated RTL of commit afe0a6c. Revision 3's database is not finished: the flow
-runs through the tree stage, and global routing and everything after it have
-not yet passed on it, so it has no sign-off, and `make signoff` on main has
-not been run. The figures of revision 3 so far, with the measurement bench's
-activity and the SRAM clock energy counted by enable state (runs/rev3-tree.rst):
+ungated RTL of commit afe0a6c. Revision 3 has been routed (run rev3-route,
+picture runs/rev3-route.png) but not signed off: setup slack is +0.161 ns at
+the slow corner and hold +0.055 ns at the fast one, and most sign-off checks
+pass, but the mutant bar is open, check-scan-enable fails on one buffer that
+global routing put on the planned scan_en tree, and the release run and a
+clean `make signoff` have not been run. Power with the measurement bench's
+activity and the SRAM clock energy counted by enable state:
 
-| figure | release 1.3, final database | revision 3, synthesis, no wires | revision 3, tree stage | revision 3 target |
+| figure | release 1.3 | revision 3, tree stage (rev3-tree) | revision 3, final (rev3-route) | revision 3 target |
 |---|---|---|---|---|
-| idle, both clocks running | 12.67 mW | 0.36 mW | 2.69 mW | at most 4.0 mW |
-| one frame at the operating rate, beats at the tick's start | 16.70 mW | 4.34 mW | 7.48 mW | at most 8.5 mW |
-| peak, a frame's processing phase | 63.64 mW | 50.40 mW | 61.47 mW | reported |
+| idle, both clocks running | 12.67 mW | 2.69 mW | 3.90 mW | at most 4.0 mW, met |
+| frame average, beats at the tick's start | 16.70 mW | 7.48 mW (one frame) | 8.75 mW | at most 8.5 mW, missed |
+| frame average, one beat every 60 cycles | 16.77 mW | | 8.87 mW | at most 8.5 mW, missed |
+| peak, a frame's processing phase | 63.64 mW | 61.47 mW | 63.50 mW | reported |
+| sign-off workload | 55.63 mW, clock 12.93 mW | | 54.76 mW, clock 12.70 mW | at most 44.0 mW (missed, V4), clock at most 14.0 mW |
 | registers and SRAMs clocked in idle | 508 | 81, each listed | 81, each listed | each listed with its reason |
-| setup slack, slow corner | +0.225 ns | | +0.043 ns | +0.120 ns at sign-off |
+| setup slack, slow corner | +0.225 ns | +0.043 ns | +0.161 ns | +0.120 ns |
 
-Revision 2's RTL without the gates, run through the same flow to the tree
-stage and measured the same way, gives 12.21 mW in idle and 16.33 mW for a
-frame, within 4% of release 1.3's final figures.
-At synthesis the clock has no tree, so those figures leave out the trunk.
-The rest of this README describes release 1.3 unless it says otherwise.
+The final figures come from `make power-rate`, which then failed its own check
+that a frame's phases add up to the whole frame within 1% (they fall short by
+1.5%, in the engine's sequential group). Routing added about 1.2 mW of clock
+power in idle, on the trunk of the free core branch, which reaches leaf gates
+all over the die; that trunk is why the frame average misses its target. The
+rest of this README describes release 1.3 unless it says otherwise.
 
 ## Release 1.3 (delivered)
 
@@ -182,11 +187,13 @@ findings V1 to V3, as its commit gives them.
 
 Open, each with its reason:
 
-- Revision 3 (release 2.0) has no routed database: its first global route
-  ended at -0.684 ns setup on a chain of rebuffer cells (run rev3-tree), and
-  the flow's removal of such chains has not yet been run through. Sign-off,
-  `make power-rate` on a final database, the hand-off views and the
-  integration notes for release 2.0 wait for it.
+- Revision 3 (release 2.0) is routed but not signed off (run rev3-route).
+  Open on it: check-scan-enable fails on a fanout buffer that global routing's
+  repair put on the planned scan_en tree; `make power-rate` fails its check
+  that a frame's phases add up within 1% (1.5%); the frame average of 8.75
+  and 8.87 mW misses the 8.5 mW target; sign-off with the corrected SRAM
+  power, the release run and a clean `make signoff` have not been run; the
+  hand-off views and integration notes still describe release 1.3.
 - Mutants of revision 3's RTL: 25 of 30 drawn over all modules are caught,
   26 needed, and 18 of 20 in control logic. The gating changed the draw, and
   three of the five survivors are new: ring_busy stuck at 1 in the ring
