@@ -280,11 +280,11 @@ clock tree they use ideal clocks and placement-estimated wires.
      - not kept
    * - rev3-route
      - 69d6159
-     - revision 3 routed with two ECO rounds, own checks, sign-off run in part, power at the operating rate (its phase check failed)
+     - revision 3 routed with two ECO rounds, own checks, whole sign-off (29 passed, record failed, mutants open), power at the operating rate (its phase check failed)
      - +0.161
      - 0.000
      - +0.055
      - 0
-     - not finished
+     - 0
      - not kept
      - not kept

@@ -58,9 +58,16 @@ runs on both netlists), coverage, equiv, rtl, structure, crossings, frozen
 (pins, pin order and outline of release 1.0), placement, macros, grid,
 routing, antenna, power, ir, lvs, corners, parasitics, slack (39 items, both
 modes and corners), clocks (16 items), electrical, sdc, constrained and
-exceptions passed; mutants is open on its pending row (25 of 30 over all
-modules). The remaining checks were still running when this record was
-written, so the run's verdict is not in it.
+exceptions passed, and so did drc and goals. Mutants is open on its pending
+row (25 of 30 over all modules), and record fails, because the committed
+record (runs/signoff.csv) holds release 1.3's figures: power 37.758 mW against
+42.711, wire length 3.54 m against 3.47 m and 1,002 excepted endpoints against
+850. The record is renewed with the release.
+
+.. code-block:: text
+
+   SIGNOFF FAIL arf (not signed off): 29 passed; failed: record; open: mutants; not applicable: rebuilt, levels, faults
+   figures: ... cell_area_um2=9.4755e+05 wire_length_um=3.5413e+06 power_mw=37.758 setup_slack_ns=0.16068 hold_slack_ns=0.055451
 
 Power at the operating rate
 ---------------------------

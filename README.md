@@ -29,10 +29,11 @@ request (specification, section Clock gating). The locked bench passes on it,
 and the unit bench gated_equal finds every output equal in every cycle to the
 ungated RTL of commit afe0a6c. Revision 3 has been routed (run rev3-route,
 picture runs/rev3-route.png) but not signed off: setup slack is +0.161 ns at
-the slow corner and hold +0.055 ns at the fast one, and most sign-off checks
-pass, but the mutant bar is open, check-scan-enable fails on one buffer that
-global routing put on the planned scan_en tree, and the release run and a
-clean `make signoff` have not been run. Power with the measurement bench's
+the slow corner and hold +0.055 ns at the fast one, and the whole sign-off run
+passes 29 checks, DRC and LVS among them, but leaves the mutant bar open and
+fails the record, which still holds release 1.3's figures. check-scan-enable
+fails on one buffer that global routing put on the planned scan_en tree, and
+the release run and a clean `make signoff` have not been run. Power with the measurement bench's
 activity and the SRAM clock energy counted by enable state:
 
 | figure | release 1.3 | revision 3, tree stage (rev3-tree) | revision 3, final (rev3-route) | revision 3 target |
