@@ -286,5 +286,5 @@ clock tree they use ideal clocks and placement-estimated wires.
      - +0.055
      - 0
      - 0
-     - not kept
+     - 947,550
      - not kept
