@@ -291,7 +291,8 @@ module arf_axil_regs (
   end
 
   // read handshake
-  // a read waits while a write can be taken or is in progress, and so returns the register after the write
+  // a read waits while a write is pending, also one that waits for the previous write's response, and
+  // while a write is in progress, and so returns the register after the write
   assign read_accept = read_ready_q & s_axi_arvalid;
 
   always_ff @(posedge clk_fabric or negedge fabric_rst_n) begin
@@ -307,7 +308,7 @@ module arf_axil_regs (
                     & ~rvalid_q
                     & ~write_ready_q
                     & ~write_commit_q
-                    & ~(write_pending & ~bvalid_q);
+                    & ~write_pending;
       read_fetch_q <= read_accept;
       if (read_fetch_q) begin
         rvalid_q <= 1'b1;
