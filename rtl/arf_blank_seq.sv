@@ -300,17 +300,21 @@ module arf_blank_seq (
   assign lag_max = lag_max_q;
 
 `ifndef SYNTHESIS
-  // assertions judge nothing before the first reset, because the power-up state is arbitrary
-  logic reset_seen = 1'b0;
+  // assertions judge nothing before the first reset, because the power-up state is arbitrary, and
+  // nothing from the cycle in which scan_en or test_mode rises until the next reset, because scan
+  // loads every register and leaves the functional state free
+  logic assertions_armed = 1'b0;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n or posedge test_open) begin
     if (!rst_n) begin
-      reset_seen <= 1'b1;
+      assertions_armed <= 1'b1;
+    end else if (test_open) begin
+      assertions_armed <= 1'b0;
     end
   end
 
   // a zero fill always belongs to an older tick than the one starting
-  a_slot_write: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(tick_start && fill_start && start_slot == fill_slot));
+  a_slot_write: assert property (@(posedge clk) disable iff (!rst_n || test_open || !assertions_armed) !(tick_start && fill_start && start_slot == fill_slot));
 `endif
 
 endmodule

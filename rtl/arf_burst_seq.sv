@@ -490,19 +490,23 @@ module arf_burst_seq #(
   end
 
 `ifndef SYNTHESIS
-  // assertions judge nothing before the first reset, because the power-up state is arbitrary
-  logic reset_seen = 1'b0;
+  // assertions judge nothing before the first reset, because the power-up state is arbitrary, and
+  // nothing from the cycle in which scan_en or test_mode rises until the next reset, because scan
+  // loads every register and leaves the functional state free
+  logic assertions_armed = 1'b0;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n or posedge test_open) begin
     if (!rst_n) begin
-      reset_seen <= 1'b1;
+      assertions_armed <= 1'b1;
+    end else if (test_open) begin
+      assertions_armed <= 1'b0;
     end
   end
 
-  a_blanked: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !active_q || blanked_q == vector_q[entry_q]);
+  a_blanked: assert property (@(posedge clk) disable iff (!rst_n || test_open || !assertions_armed) !active_q || blanked_q == vector_q[entry_q]);
 
   // update, center and leaving reads fall in banks m, m + 3 and m + 5
-  a_banks: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(issue && op_update && op_emit) || (enter_bank != emit_bank && enter_bank != leave_bank && emit_bank != leave_bank));
+  a_banks: assert property (@(posedge clk) disable iff (!rst_n || test_open || !assertions_armed) !(issue && op_update && op_emit) || (enter_bank != emit_bank && enter_bank != leave_bank && emit_bank != leave_bank));
 `endif
 
 endmodule

@@ -163,19 +163,23 @@ module arf_out_fmt #(
   assign status_saturated = saturated_q;
 
 `ifndef SYNTHESIS
-  // assertions judge nothing before the first reset, because the power-up state is arbitrary
-  logic reset_seen = 1'b0;
+  // assertions judge nothing before the first reset, because the power-up state is arbitrary, and
+  // nothing from the cycle in which scan_en or test_mode rises until the next reset, because scan
+  // loads every register and leaves the functional state free
+  logic assertions_armed = 1'b0;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n or posedge test_open) begin
     if (!rst_n) begin
-      reset_seen <= 1'b1;
+      assertions_armed <= 1'b1;
+    end else if (test_open) begin
+      assertions_armed <= 1'b0;
     end
   end
 
   // the fifo never overflows, and with at most one beat waiting a credit is always free,
   // so a burst streams without a bubble while out_ready stays high
-  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(in_valid && count_q == COUNT_BITS'(FIFO_DEPTH) && !pop));
-  a_no_bubble: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) count_q > COUNT_BITS'(1) || credit_available);
+  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || test_open || !assertions_armed) !(in_valid && count_q == COUNT_BITS'(FIFO_DEPTH) && !pop));
+  a_no_bubble: assert property (@(posedge clk) disable iff (!rst_n || test_open || !assertions_armed) count_q > COUNT_BITS'(1) || credit_available);
 `endif
 
 endmodule

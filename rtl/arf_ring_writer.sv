@@ -286,12 +286,16 @@ module arf_ring_writer (
   assign framing_count = framing_count_q;
 
 `ifndef SYNTHESIS
-  // assertions judge nothing before the first reset, because the power-up state is arbitrary
-  logic reset_seen = 1'b0;
+  // assertions judge nothing before the first reset, because the power-up state is arbitrary, and
+  // nothing from the cycle in which scan_en or test_mode rises until the next reset, because scan
+  // loads every register and leaves the functional state free
+  logic assertions_armed = 1'b0;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n or posedge test_open) begin
     if (!rst_n) begin
-      reset_seen <= 1'b1;
+      assertions_armed <= 1'b1;
+    end else if (test_open) begin
+      assertions_armed <= 1'b0;
     end
   end
 
@@ -306,9 +310,9 @@ module arf_ring_writer (
   assign unread = (group_q >= loop_group) ? ((frame_slot_q == oldest_slot) & (tick_q != 4'd0)) | (frame_slot_q == previous_slot)
                                           : (frame_slot_q == previous_slot) & (tick_q != 4'd0);
 
-  a_slot_decode: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) slot_bank_q == arf_slot_bank(slot) && slot_row_q == arf_slot_row(slot));
-  a_bank_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !write_valid || !read_busy[write_bank]);
-  a_unread_slot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !write_valid || !unread);
+  a_slot_decode: assert property (@(posedge clk) disable iff (!rst_n || test_open || !assertions_armed) slot_bank_q == arf_slot_bank(slot) && slot_row_q == arf_slot_row(slot));
+  a_bank_free: assert property (@(posedge clk) disable iff (!rst_n || test_open || !assertions_armed) !write_valid || !read_busy[write_bank]);
+  a_unread_slot: assert property (@(posedge clk) disable iff (!rst_n || test_open || !assertions_armed) !write_valid || !unread);
 `endif
 
 endmodule
