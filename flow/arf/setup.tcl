@@ -109,11 +109,12 @@ set spare_dense_distance 100.0
 # clusters kept on the free core clock for changes to logic that runs in idle
 set spare_free_clusters 6
 
-# scan enable and test mode trees: nets of at most seven loads by location, which leaves room for
-# one antenna diode under the fanout limit of 8, held to 0.2 pF of estimated load, two thirds of the
-# library's limit, which leaves the closing repair's 20% and about 10% of routed detour
+# scan enable and test mode trees: nets of at most six loads by location, which leaves room for
+# two antenna diodes under the fanout limit of 8 (with seven, run rev3-route's global routing put a
+# fanout buffer on a scan_en net that had taken diodes), held to 0.2 pF of estimated load, two thirds
+# of the library's limit, which leaves the closing repair's 20% and about 10% of routed detour
 set scan_tree_ports {scan_en test_mode}
-set scan_tree_loads 7
+set scan_tree_loads 6
 set scan_tree_budget 0.200
 set scan_tree_levels 12
 set scan_tree_sizes {sg13g2_buf_2 0.050 sg13g2_buf_4 0.100 sg13g2_buf_8 0.160 sg13g2_buf_16 1.0}
