@@ -72,13 +72,16 @@ Clocks
 ------
 
 ``clk_core`` and ``clk_fabric`` must come from one source with their rising
-edges aligned, because paths between them are timed as synchronous
-single-cycle paths and carry no synchronizer. Both pins sit side by side on the
-north edge, and the block balances the fabric tree to the core tree. The top
-must deliver the two clocks to the pins with the same insertion delay, within
-its own share of the skew. The block's own insertion delay from the pins to its
-registers, as a mean over the registers of each tree, is given below (run
-release-1.3, revision 2, sign-off clocks).
+edges aligned, because paths between them are timed as synchronous single-cycle
+paths and carry no synchronizer. Both pins sit side by side on the north edge,
+and the block balances the fabric tree to the core tree. The timing models
+carry no path between the two clocks, so a top timed with them alone can't see
+a setup or hold failure between them. The top must time the paths between
+``clk_core`` and ``clk_fabric`` flat, with the block's netlist and parasitics
+(arf.v, arf_slow.spef and arf_fast.spef) at both corners, and deliver the two
+clocks to the pins so that those paths meet. The block's own insertion delay
+from the pins to its registers, as a mean over the registers of each tree, is
+given below (run release-1.3, revision 2, sign-off clocks).
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +215,11 @@ Power at the operating rate
 ---------------------------
 
 In operation the block sees one tick of 64 beats every 3,840 core cycles and
-processes each 16-tick frame in one phase of 4,609 cycles. The chip's budget
+processes each 16-tick frame in one phase. With the workload of run
+power-rate, whose strobe in every frame adds one region's blanked emits and
+refill, the phase is 4,609 cycles long. Without blanking a frame's 256 bursts
+take 16 cycles each, 4,096 cycles, and the phase ends one pipeline latency
+later. The chip's budget
 should use these figures at the typical corner, 1.2 V, from run power-rate
 on release 1.3. They include the SRAM clock energy counted from the
 simulation, and leave out glitches.
@@ -305,8 +312,8 @@ each interface, in both modes.
      - 6.5 ns
      - 6.5 ns
    * - scan_in, scan_out
-     - clk_core, clk_fabric
-     - 3.3 ns
+     - clk_core (chains 0 to 5), clk_fabric (chains 6 and 7)
+     - 3.3 ns on clk_core, 6.5 ns on clk_fabric
      - 16 ns
 
 Ports are driven by the equivalent of ``sg13g2_buf_4`` and loaded with 20 fF in
@@ -322,9 +329,9 @@ The block assumes the following of the blocks around it.
 - The readout source sends each tick as 64 beats with ``rd_first`` on group 0,
   may stall in any cycle, and waits while ``rd_ready`` is low. It must keep
   pace with real time on average, because strobes are placed against a
-  real-time tick. STATUS.LAGGING is set when the lag reaches 2 ticks, and
-  STATUS.MASK_LOST when it reaches 16 and strobes can no longer be placed
-  (the interface specification, section Registers).
+  real-time tick. STATUS.LAGGING and STATUS.MASK_LOST report a lag of 2
+  and of 16 ticks, at which strobes can no longer be placed (interface
+  specification, section Registers).
 - The stimulation controller drives ``stim_strobe`` and ``stim_region`` from
   ``clk_core`` registers and takes the pattern bus after exactly three
   ``clk_core`` cycles, whatever ``stim_in_valid`` does. A strobe is one cycle
@@ -333,6 +340,10 @@ The block assumes the following of the blocks around it.
   ``out_ready`` low in any cycle, and reads the flags of each beat (blanked,
   off center, unfitted, saturated) as the interface specification gives them.
   A burst streams one beat a cycle while ``out_ready`` stays high.
+- The AXI4-Lite master takes a write's response before it issues a read that
+  must see the write, because release 1.3 can take a read ahead of a write
+  that waits for the previous write's response and then returns the register
+  before the write.
 
 
 Floorplan sizes

@@ -315,14 +315,17 @@ ID.
 
 STATUS fields:
 
-- TABLE_OPEN is 1 while CTRL.FIT_EN is 0, the core's copy of it is 0, and no
-  fitted sample is left in the fit unit.
+- TABLE_OPEN is 1 while CTRL.FIT_EN is 0 and either the core is in reset or
+  the core's copy of FIT_EN is 0 and no fitted sample is left in the fit unit.
+  No fit runs in a core reset and the copy is 1 after it, so the table can be
+  loaded while the core is held in reset.
 - BYPASS is 1 while the core emits valid samples unfitted (fitting disabled, or
   fabric reset bypass until the first frame boundary after its release).
 - SYNCED is 1 once the writer has started a tick after the last core reset.
-- FRAMING is set by every framing error. LAGGING is set when the lag reaches 2
-  ticks and MASK_LOST when it reaches 16 (specification, section Blanking).
-  Each is cleared by writing 1 to it.
+- FRAMING is set by every framing error. LAGGING is set in every cycle in
+  which the lag (specification, section Blanking) is 2 ticks or more, and
+  MASK_LOST in every cycle in which it is 16 or more, so a W1C while the lag
+  lasts leaves the bit set. Each is cleared by writing 1 to it.
 - SATURATED is set by every beat of the cleaned stream whose bit 63 is set, at
   the rising edge of ``clk_core`` at which ``out_valid`` and ``out_ready`` are
   both high. It is cleared by writing 1 to it. A fabric reset alone leaves it
@@ -338,7 +341,8 @@ Write rules:
 - A write to BLANK_LEN whose bits 5:0, after the byte strobes are applied, are 0
   or 1 is answered with SLVERR and changes nothing. Bits 31:6 are ignored.
 - A write to ID, FRAMING_COUNT, LAG or TICK is answered with SLVERR.
-- Bits of CTRL and STATUS that are not listed are ignored on write and read as 0.
+- Bits that a register's fields do not list are ignored on write and read as 0,
+  except the upper bits of a WEIGHT read, which carry its sign.
 
 
 Ordering and collisions
@@ -349,9 +353,16 @@ Ordering and collisions
 
    * - requests that meet
      - outcome
-   * - AXI read and write pending in the same cycle
-     - the write is taken first. The read is taken in a later cycle and
-       returns the register after the write
+   * - AXI read and write pending in the same cycle, with ``s_axi_arready``
+       low
+     - the write is taken first, also while it waits for the previous write's
+       response. The read is taken in a later cycle and returns the register
+       after the write
+   * - a register write and the state that it sets
+     - the write takes effect at the ``clk_fabric`` edge at which
+       ``s_axi_bvalid`` rises. A core copy at that edge keeps the old value,
+       one at a later edge takes the new value, and a read accepted after the
+       write returns the new value
    * - write address and write data
      - accepted together, in the cycle in which both are valid and no write
        response is pending. ``s_axi_awready`` and ``s_axi_wready`` rise
@@ -389,4 +400,5 @@ Ordering and collisions
      - held off (``rd_ready``, ``s_axi_awready``, ``s_axi_wready`` and
        ``s_axi_arready`` low) until the domain's reset synchronizer releases,
        two cycles of that domain after the reset pin rises, then accepted
-       normally
+       normally. The ready outputs can rise at the third edge after the pin
+       rises, so the earliest transfer is at the fourth

@@ -87,7 +87,7 @@ the beats that follow it carry groups 1 to 63.
    * - expecting group 0 (after group 63)
      - ``rd_first`` low
      - framing error. The beat is dropped, and beats are dropped until the
-       next beat with ``rd_first`` high
+       next beat with ``rd_first`` high. The whole run is one framing error
 
 Each framing error increments the framing error count once and sets the sticky
 framing status bit. A zero-filled group g touches region g div 4, so a
@@ -174,7 +174,7 @@ Emit cycles beyond the one of the update itself are inserted by the sequencer,
 and the moment loop holds its registers during them. The update that completes
 a refill emits nothing in its own cycle, because sample e - 30 lies in the bank
 of the entering sample, so its 16 emits take 16 extra cycles. A blanked entry
-has no update cycle. A burst takes at most 47 cycles. Nothing inside the
+has no update cycle. A burst takes at most 60 cycles. Nothing inside the
 pipeline stalls. The sequencer issues the next update or emit only when it
 holds an output credit (section Output).
 
@@ -302,13 +302,15 @@ the same cycle as a boundary counts from the following boundary. So a strobe
 blanks the L_r ticks that start after it, and a strobe during blanking extends
 the interval.
 
-The masks are kept in a queue of 16 entries indexed by T mod 16. When the writer
-starts tick t it takes entry t mod 16, ORed with any framing-error blanking of
-that tick, as the tick's mask. If a tick starts in the cycle in which T
-overwrites its queue entry, it takes the old entry. The lag is T minus the
-writer's last started tick. STATUS.LAGGING is set while the lag reaches 2, and STATUS.MASK_LOST when
-it reaches 16, since the queue entry of a tick not yet written is then
-overwritten. Both are sticky. With a back-to-back stream the writer is always
+The masks are kept in a queue of 16 entries indexed by T mod 16. A tick starts
+in the cycle in which the writer accepts its first beat at the port, whatever
+the skid buffer holds. When the writer starts tick t it takes entry t mod 16,
+ORed with any framing-error blanking of that tick, as the tick's mask. If a tick
+starts in the cycle in which T overwrites its queue entry, it takes the old
+entry. The lag is T minus the writer's last started tick. At a lag of 16 the
+queue entry of a tick not yet written is overwritten. STATUS.LAGGING and
+STATUS.MASK_LOST report the lag (interface specification, section Registers).
+With a back-to-back stream the writer is always
 ahead, T follows the writer, and a strobe applies to the next tick that the
 writer starts.
 
@@ -329,10 +331,9 @@ synchronizer is needed.
 The fit enable is copied into the core at the start of each frame of the moment
 loop (its first burst), and applies to every sample emitted by that frame's
 bursts. After a core reset the copy is 1 until the first frame starts. The
-weight table may be written only while STATUS.TABLE_OPEN is 1: the
-CTRL.FIT_EN bit is 0, the core's copy of it is 0, and every sample fitted before
-that has left the fit unit. Any other table write is answered with SLVERR and
-changes nothing, so no fit ever mixes old and new weights.
+weight table may be written only while STATUS.TABLE_OPEN is 1 (interface
+specification, section Registers). Any other table write is answered with
+SLVERR and changes nothing, so no fit ever mixes old and new weights.
 
 
 Clocks, resets and modes
@@ -514,6 +515,10 @@ covers it with margin. The AXI handshake flops are reset asynchronously, so the
 slave accepts nothing while the reset is asserted and until its synchronizer
 releases. After the release, the core leaves bypass at the first frame boundary
 of the moment loop and then uses the default weights and enables.
+
+A core reset clears the core's side of a fabric reset, so the core enters
+bypass only for a fabric reset that is still asserted when the core's reset
+synchronizer releases.
 
 The stimulus pipeline has no reset, so a core reset never cuts a pattern in
 flight. Its valid flops are unknown for three core cycles after power-up.

@@ -164,4 +164,4 @@ reason = "the fabric reset and the register file's clear request are released th
 scheme = "reset"
 from = ["rst_fabric_n"]
 to = ["u_fabric_reset_seen.sync_q[*]_reg"]
-reason = "the core sees a fabric reset through its own two-flop synchronizer on clk_core, reset by the pin, before the register file is cleared"
+reason = "the core sees a fabric reset through its own two-flop synchronizer on clk_core, reset by the synchronized core reset with the fabric reset pin as its data, before the register file is cleared"

@@ -28,7 +28,7 @@ module arf_power_tb;
   localparam int DRAIN_CYCLES = 2 * TICK_CYCLES;
   localparam int IDLE_CYCLES = 2 * TICK_CYCLES;
 
-  // 256 bursts of at most 47 cycles
+  // 256 bursts of at most 60 cycles
   localparam int SERIES_LIMIT = 4 * TICK_CYCLES;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
