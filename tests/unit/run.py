@@ -78,6 +78,22 @@ BENCHES = {
         # runs whose recorded stream is also held to the bit-exact model
         "model": ["+case=strobe_idle", "+case=core_reset_burst"],
     },
+    # a read pending beside a write is taken after it, also while the write waits for the previous response
+    "axi_order": {
+        "top": "axi_order_tb",
+        "rtl": None,
+        "sram": True,
+        "runs": [[]],
+    },
+    # scan shift entered from a busy and an idle block judges no functional state, and both resets restore function
+    "shift_entry": {
+        "top": "shift_entry_tb",
+        "rtl": None,
+        "sram": True,
+        "flags": ["--assert"],
+        "runs": [["+case=busy"], ["+case=idle"]],
+        "model": ["+case=busy", "+case=idle"],
+    },
 }
 
 
