@@ -288,3 +288,13 @@ clock tree they use ideal clocks and placement-estimated wires.
      - 0
      - 947,550
      - not kept
+   * - rev3-repair
+     - d0d047c
+     - revision 3 laid out again after the register file and assertion repairs, with three ECO rounds; whole sign-off passed (31 checks), own checks but check-scan-enable passed, power at the operating rate
+     - +0.175
+     - 0.000
+     - +0.052
+     - 0
+     - 0
+     - 947,930
+     - not kept

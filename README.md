@@ -18,40 +18,68 @@ Main holds release 2.0 in development: revision 3, the power cut at its causes
 on all layers, on release 1.0's outline, pins and pin order. Revision 2's
 function (STATUS.SATURATED and ID 0x41524632) is part of rtl/, and tb/ is
 revision 2's bench, equal to the locked one. Release 1.3 and revision 2's ECO
-build (`make rev2`, its patch, change list and sign-off configuration) are at
-commit 396117a.
+build (`make rev2`) are at commit 396117a. Copies of revision 2's patch, change
+list, patched-copy script and sign-off configurations are kept in eco/rev2/.
+They run at that commit and not on main, and neither the build nor CI reads
+them. The relaid revision 3 needs none of them.
 
 Revision 3's RTL gates the clock at the top of the moment loop (with the fit
 unit and output formatter), ring and register file subtrees, and on the
 writer and the stimulus pipeline, clocks each register group only in cycles in
 which its next value can differ, and gates each SRAM's clock by its registered
-request (specification, section Clock gating). The locked bench passes on it,
-and the unit bench gated_equal finds every output equal in every cycle to the
-ungated RTL of commit afe0a6c. Revision 3 has been routed (run rev3-route,
-picture runs/rev3-route.png) but not signed off: setup slack is +0.161 ns at
-the slow corner and hold +0.055 ns at the fast one, and the whole sign-off run
-passes 29 checks, DRC and LVS among them, but leaves the mutant bar open and
-fails the record, which still holds release 1.3's figures. check-scan-enable
-fails on one buffer that global routing put on the planned scan_en tree, and
-the release run and a clean `make signoff` have not been run. Power with the measurement bench's
-activity and the SRAM clock energy counted by enable state:
+request (specification, section Clock gating). Two repairs followed the first
+layout. The register file holds a read back while any write is pending, also
+one that waits for the previous write's response (commit 44efc83, unit bench
+axi_order), and the RTL's assertions judge nothing from the cycle in which
+`scan_en` or `test_mode` rises until the next reset (commit 8e7479c, unit
+bench shift_entry). The locked bench passes unchanged on the repaired RTL, and
+the unit bench gated_equal finds every output equal in every cycle to the
+ungated RTL of commit afe0a6c.
 
-| figure | release 1.3 | revision 3, tree stage (rev3-tree) | revision 3, final (rev3-route) | revision 3 target |
+Revision 3 was laid out again from the repaired RTL in run rev3-repair
+(runs/rev3-repair.rst, picture runs/rev3-repair.png). `make signoff` ran in a
+clean clone of commit d0d047c into an empty build folder and was stopped once
+the flow and the hand-off views were done, so that the sign-off record could be
+renewed from that database (commit 23a8b7e). `make signoff` then ran again in
+the same clone at commit 23a8b7e, whose design and flow files equal d0d047c's,
+found every flow stage up to date and ran the sign-off and the rest:
+
+```
+SIGNOFF PASS arf: 31 passed; not applicable: rebuilt, levels, faults
+```
+
+Every check of the command passed, both modes at both corners among them
+(slack, 39 items), DRC, LVS, antenna and IR, and the mutant bar with the extra
+benches arf_flags_tb and arf_fill_tb (27 of 30 over all modules, 18 of 20 in
+control logic). The own checks and the hand-off check pass but for
+check-scan-enable. Its fault is a fanout buffer that the first ECO round put
+on one planned `scan_en` net, which had six loads and four antenna diodes from
+detailed routing, so ten pins against the fanout limit of 8. The flow's six
+loads a net left room for two diodes.
+
+| figure | release 1.3 | revision 3, first layout (rev3-route) | revision 3, relaid (rev3-repair) | revision 3 target |
 |---|---|---|---|---|
-| idle, both clocks running | 12.67 mW | 2.69 mW | 3.90 mW | at most 4.0 mW, met |
-| frame average, beats at the tick's start | 16.70 mW | 7.48 mW (one frame) | 8.75 mW | at most 8.5 mW, missed |
-| frame average, one beat every 60 cycles | 16.77 mW | | 8.87 mW | at most 8.5 mW, missed |
-| peak, a frame's processing phase | 63.64 mW | 61.47 mW | 63.50 mW | reported |
-| sign-off workload | 55.63 mW, clock 12.93 mW | | 54.76 mW, clock 12.70 mW | at most 44.0 mW (missed, V4), clock at most 14.0 mW |
+| setup slack, slow corner | +0.225 ns | +0.161 ns | +0.175 ns | at least +0.120 ns, met |
+| hold slack, fast corner | +0.050 ns | +0.055 ns | +0.052 ns | met |
+| shift setup slack, slow corner | +1.349 ns | +1.415 ns | +1.031 ns | met |
+| core register skew, slow corner | 0.766 ns | 0.967 ns | 1.226 ns | 0.30 ns, missed (V5) |
+| clock trees, mean insertion difference at slow (check-clock-trees) | 56 ps | 148 ps | 70 ps | within 150 ps |
+| idle, both clocks running | 12.67 mW | 3.90 mW | 3.96 mW | at most 4.0 mW, met |
+| frame average, beats at the tick's start | 16.70 mW | 8.75 mW | 8.84 mW | at most 8.5 mW, missed |
+| frame average, one beat every 60 cycles | 16.77 mW | 8.87 mW | 8.95 mW | at most 8.5 mW, missed |
+| peak, a frame's processing phase | 63.64 mW | 63.50 mW | 63.49 mW | reported |
+| sign-off workload | 55.63 mW, clock 12.93 mW | 54.76 mW, clock 12.70 mW | 54.81 mW, clock 12.86 mW | at most 44.0 mW (missed, V4), clock at most 14.0 mW |
 | registers and SRAMs clocked in idle | 508 | 81, each listed | 81, each listed | each listed with its reason |
-| setup slack, slow corner | +0.225 ns | +0.043 ns | +0.161 ns | +0.120 ns |
 
-The final figures come from `make power-rate`, which then failed its own check
-that a frame's phases add up to the whole frame within 1% (they fall short by
-1.5%, in the engine's sequential group). Routing added about 1.2 mW of clock
-power in idle, on the trunk of the free core branch, which reaches leaf gates
-all over the die; that trunk is why the frame average misses its target. The
-rest of this README describes release 1.3 unless it says otherwise.
+`make signoff` ended with `make signoff: FAIL checks power-rate`: check-scan-enable
+above, and `make power-rate`, whose own check that a frame's phases add up to
+the whole frame within 1% fails at 1.49 to 1.54%, in the engine's sequential
+group, as in rev3-route. The power figures are those of its tables, with the
+SRAM clock energy counted by enable state. The frame average misses its target
+because of the free core branch's trunk, which reaches leaf gates all over the
+die (run rev3-route).
+
+The rest of this README describes release 1.3 unless it says otherwise.
 
 ## Release 1.3 (delivered)
 
@@ -184,25 +212,25 @@ specification, section RTL freeze. In release 1.3 revision 2's change was a
 patch applied to a copy in the build folder; on main it is part of rtl/ and
 tb/ (the fold of revision 2 for revision 3). Revision 3's clock gating takes
 its reasons from the ranked causes of run power-rate and the plan review's
-findings V1 to V3, as its commit gives them.
+findings V1 to V3, as its commit gives them. The read ordering repair
+(44efc83) and the assertions' test-mode disable (8e7479c) each give the
+failing case of its unit bench as its reason.
 
 Open, each with its reason:
 
-- Revision 3 (release 2.0) is routed but not signed off (run rev3-route).
-  Open on it: check-scan-enable fails on a fanout buffer that global routing's
-  repair put on the planned scan_en tree; `make power-rate` fails its check
-  that a frame's phases add up within 1% (1.5%); the frame average of 8.75
-  and 8.87 mW misses the 8.5 mW target; sign-off with the corrected SRAM
-  power, the release run and a clean `make signoff` have not been run; the
-  hand-off views and integration notes still describe release 1.3.
-- Mutants of revision 3's RTL: 25 of 30 drawn over all modules are caught,
-  26 needed, and 18 of 20 in control logic. The gating changed the draw, and
-  three of the five survivors are new: ring_busy stuck at 1 in the ring
-  gate's enable (no output changes), the zero fill's slot compare of slot 23
-  stuck at 1, and MASK_LOST's hold term stuck at 0. The unit bench
-  gated_equal catches all three, but sign-off counts only the locked bench,
-  which revision 3 does not change. The row `arf:mutants:all` in
-  signoff/pending gives the reason.
+- Revision 3 (release 2.0) is signed off by the command (run rev3-repair,
+  SIGNOFF PASS) but not released. Open on it: check-scan-enable fails on a
+  fanout buffer that the first ECO round put on a planned `scan_en` net with
+  four router antenna diodes; `make power-rate` fails its 1% phase check
+  (1.5%); the frame average of 8.84 and 8.95 mW misses the 8.5 mW target; the
+  release run has not been run; the hand-off views and integration notes still
+  describe release 1.3.
+- Mutants at a release: the extra benches arf_flags_tb and arf_fill_tb bring
+  sign-off's mutant bar to 27 of 30 over all modules and 18 of 20 in control
+  logic (run rev3-repair), but extra benches don't count at a release, where
+  the locked bench alone catches 25 of 30 of revision 3's draw (26 needed).
+  The locked bench is not changed for revision 3, so `signoff run --release`
+  on revision 3 will fail the mutant bar until the locked bench changes.
 - Revision 3's sign-off workload budget of 44.0 mW is expected to stay open
   (about 51 mW, finding V4): the ring reads that the result does not use
   (8,652 of 11,536 a frame, about 12 mW on the workload and 16 mW at peak)
@@ -255,11 +283,10 @@ Open, each with its reason:
   +0.09 ns of setup at the tree stage (rev3-tree), the least of any group.
 - Revision 3's idle power at the tree stage is mostly the free core branch's
   trunk (1.93 of 2.69 mW), which reaches leaf gates all over the die.
-- Mutants: the sign-off benches catch 28 of 30 drawn mutants over all
-  modules and 18 of 20 in control logic (release-1.3, both configurations). No
-  drawn mutant falls in revision 2's logic; its twelve faults are scripted
-  mutants on main, each caught by the locked bench (`make saturated-mutants`,
-  finding R15). The survivors:
+- Mutants of revision 3: the locked bench with the extra benches catches 27
+  of 30 drawn over all modules and 18 of 20 in control logic (rev3-repair).
+  Revision 2's twelve faults are scripted mutants, each caught by the locked
+  bench (`make saturated-mutants`, finding R15). The survivors:
   - The ring's bank-5 hit with an emit read on bank 4 is proved never to
     change an enabled read stream's sample (proof pacing_ring_read). That the
     moment loop ignores samples of streams that were not enabled rests on
@@ -267,14 +294,30 @@ Open, each with its reason:
   - The register file's clear request released one fabric cycle early shows
     only for fabric resets shorter than the specified minimum. Its stage is
     part of a synchronizer and stays.
-  - The sequencer's prefetch flag only saves moment-store reads, so no port of
-    the block shows it. The unit bench prefetch_reads catches it; sign-off's
-    mutant runs use only the block's bench, which cannot look inside.
-  - The ring writer's tick-start pulse without its reset is flushed by any
-    reset of the specified length with the clock running. This was found by
-    reading and is not proved.
+  - `ring_busy` stuck at 1 in the ring gate's enable keeps the ring's clock
+    running and changes no output. gated_equal catches it by its idle gate
+    count, which sign-off's benches can't see from the ports.
+  - In control logic: `~hunting_q` stuck at 1 in the writer's beat write, the
+    odd moment store's read enable without reset, and the sequencer's prefetch
+    flag inverted. The prefetch flag only saves moment-store reads, and the
+    unit bench prefetch_reads catches it.
 - The unit bench prefetch_reads never meets a prefetch held off by a
   write-back.
+- gated_equal's reference, the RTL of afe0a6c, has the old read ordering. Its
+  AXI master never presents a read beside a write that waits for a response,
+  so the two agree, but a run that did would report the repair as a
+  difference.
+- axi_order counts a write as pending only while both `s_axi_awvalid` and
+  `s_axi_wvalid` are high, and its random run uses one seed.
+- shift_entry shifts with the functional RTL, whose `scan_out` is tied low, so
+  it shows open gates and free state in shift but moves no data through a
+  chain (check-scan does that on the netlist).
+- The extra benches run only in sign-off's coverage and mutant checks, not in
+  its bench check. arf_flags_tb doesn't reach FRAMING_COUNT's saturation
+  (65,535 errors) and judges the lag flags only after the lag has held for 64
+  cycles, so a latency of a few cycles would pass. arf_fill_tb checks d and
+  the flags of fitted beats but not their clean value, streams back to back
+  only, and places one fixed schedule of five misplaced `rd_first`.
 - The clock groups are balanced at the tree stage on placement estimates, and
   the drivers of late groups are upsized again at global route. No balance
   runs on extracted parasitics, because one tried in the ECO (route-11 record)
