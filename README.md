@@ -95,7 +95,7 @@ folder. It rebuilt release 1.2 exactly and signed it off, then made revision
 2 on it and ran its sign-off. For the base, `signoff run --release` gives SIGNOFF PASS
 with 31 checks passed. For revision 2 the whole run passes 29 checks and leaves
 one open, the command's count of two reused tie-high cells as added cells, a
-fault of the command listed in signoff/pending, and `--release` passes 30 and
+fault of the command listed in signoff/pending at commit 396117a, and `--release` passes 30 and
 fails on that item alone. Every own check passes on both.
 
 | target | specification | measured on revision 2 | source |
