@@ -329,9 +329,9 @@ The block assumes the following of the blocks around it.
 - The readout source sends each tick as 64 beats with ``rd_first`` on group 0,
   may stall in any cycle, and waits while ``rd_ready`` is low. It must keep
   pace with real time on average, because strobes are placed against a
-  real-time tick. STATUS.LAGGING and STATUS.MASK_LOST report a lag of 2
-  and of 16 ticks, at which strobes can no longer be placed (interface
-  specification, section Registers).
+  real-time tick. STATUS.LAGGING reports a lag of 2 ticks, and
+  STATUS.MASK_LOST a lag of 16 ticks, at which strobes can no longer be
+  placed (interface specification, section Registers).
 - The stimulation controller drives ``stim_strobe`` and ``stim_region`` from
   ``clk_core`` registers and takes the pattern bus after exactly three
   ``clk_core`` cycles, whatever ``stim_in_valid`` does. A strobe is one cycle

@@ -360,9 +360,10 @@ Ordering and collisions
        after the write
    * - a register write and the state that it sets
      - the write takes effect at the ``clk_fabric`` edge at which
-       ``s_axi_bvalid`` rises. A core copy at that edge keeps the old value,
-       one at a later edge takes the new value, and a read accepted after the
-       write returns the new value
+       ``s_axi_bvalid`` rises. A core copy at that edge or a later one takes
+       the new value, and one at an earlier edge keeps the old value (a copy
+       at a tick boundary is at the edge at which the tick's first beat is
+       accepted). A read accepted after the write returns the new value
    * - write address and write data
      - accepted together, in the cycle in which both are valid and no write
        response is pending. ``s_axi_awready`` and ``s_axi_wready`` rise
