@@ -83,6 +83,57 @@ proc far_loads {block name} {
     return [list $net $driver $far]
 }
 
+# planned test-port tree nets (flow/lib/scan_enable.tcl) over the fanout limit only by their antenna
+# diodes. The timer counts a diode as fanout, while the sign-off's electrical rule and
+# check-scan-enable set diodes aside. Run rev3-repair's first round buffered scan_en_tree_352_out, six
+# loads and four diodes from detailed routing, and so broke the planned tree that check-scan-enable
+# holds to. Such a net is kept out of repair_design; its slew and capacitance are still judged by the
+# sign-off and by check-scan-enable. The same test on 12_route of rev3-repair found 15 other nets over
+# the limit only by diodes; those stay in the repair, as in rev3-repair, which passed sign-off.
+proc diode_fanout_nets {} {
+    global antenna_cell
+    sta::redirect_string_begin
+    report_check_types -max_fanout -violators
+    set text [sta::redirect_string_end]
+    set found {}
+    set violated 0
+    foreach line [split $text "\n"] {
+        if {![string match "*(VIOLATED)*" $line]} continue
+        incr violated
+        # the timer leaves the slack blank where it is -1
+        if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(?:-?[0-9.]+\s+)?\(VIOLATED\)\s*$} $line -> pin limit fanout]} {
+            error "eco: unparsed fanout line '$line'"
+        }
+        # the timer's names, which odb's find commands don't take for a bus register's pins
+        set driver ""
+        if {[llength [set found_pin [get_pins -quiet $pin]]] == 1} {
+            set driver [sta::sta_to_db_pin $found_pin]
+            set net [$driver getNet]
+        } elseif {[llength [set found_port [get_ports -quiet $pin]]] == 1} {
+            set net [[sta::sta_to_db_port $found_port] getNet]
+        } else {
+            error "eco: no pin $pin for fanout line '$line'"
+        }
+        set loads 0
+        set diodes 0
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $driver || [$iterm getIoType] ne "INPUT"} continue
+            if {[[[$iterm getInst] getMaster] getName] eq $antenna_cell} {
+                incr diodes
+            } else {
+                incr loads
+            }
+        }
+        if {$driver eq "" || ![string match *_tree_* [[$driver getInst] getName]]} continue
+        if {$diodes > 0 && $loads <= $limit && $net ni $found} {
+            puts "eco: [$net getName] has $loads loads and $diodes antenna diodes"
+            lappend found $net
+        }
+    }
+    puts "eco: $violated pins over the fanout limit, [llength $found] of them planned tree nets only by antenna diodes"
+    return $found
+}
+
 if {![eco_needed]} {
     puts "eco: nothing to repair"
     return
@@ -143,7 +194,10 @@ puts "eco: [llength $slew_missed] macro pins over their slew limit, $slew_buffer
 # then slew and capacitance over the whole block, the scan enable tree included. The margins leave
 # room for the diodes that the antenna repair adds afterwards: release 1.0 ended with one scan enable
 # buffer at 0.33 pF against its limit of 0.30 pF.
+set diode_nets [diode_fanout_nets]
+foreach net $diode_nets { $net setDoNotTouch 1 }
 repair_design -slew_margin 20 -cap_margin 20
+foreach net $diode_nets { $net setDoNotTouch 0 }
 
 # the reroute after repair cost up to 50 ps on untouched paths in route-3, and the release holds
 # +0.120 ns at sign-off, so the ECO repairs to 0.17 ns. At 0.1 ns, release 1.2's first start ended
