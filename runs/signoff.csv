@@ -1,18 +1,18 @@
 name,figure,value
 arf,bench_burst_samples_per_cycle,1
-arf,cell_area_um2,947926
+arf,cell_area_um2,947937
 arf,core_area_um2,3.3471e+06
 arf,die_area_um2,3.50782e+06
 arf,excepted_endpoints,1014
 arf,exceptions,8
-arf,hold_slack_ns,0.052375
+arf,hold_slack_ns,0.052797
 arf,max_delays_ns,8.138
 arf,period_ns,8.138
-arf,power_mw,54.8085
-arf,setup_slack_ns,0.174622
+arf,power_mw,54.8025
+arf,setup_slack_ns,0.194569
 arf,synth_cells,41449
 arf,timed_endpoints,33022
-arf,wire_length_um,3.52335e+06
+arf,wire_length_um,3.52281e+06
 arf_eco,bench_burst_samples_per_cycle,1
 arf_eco,cell_area_um2,937459
 arf_eco,core_area_um2,3.3471e+06
