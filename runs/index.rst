@@ -298,3 +298,13 @@ clock tree they use ideal clocks and placement-estimated wires.
      - 0
      - 947,930
      - not kept
+   * - rev3-scan
+     - cc938b0
+     - revision 3's three ECO rounds again from rev3-repair's routed database, with planned scan enable tree nets kept out of the fanout repair; whole sign-off passed (31 checks), every own check passed, power at the operating rate run alone (its phase check failed)
+     - +0.195
+     - 0.000
+     - +0.053
+     - 0
+     - 0
+     - 947,937
+     - not kept

@@ -37,12 +37,16 @@ the unit bench gated_equal finds every output equal in every cycle to the
 ungated RTL of commit afe0a6c.
 
 Revision 3 was laid out again from the repaired RTL in run rev3-repair
-(runs/rev3-repair.rst, picture runs/rev3-repair.png). `make signoff` ran in a
-clean clone of commit d0d047c into an empty build folder and was stopped once
-the flow and the hand-off views were done, so that the sign-off record could be
-renewed from that database (commit 23a8b7e). `make signoff` then ran again in
-the same clone at commit 23a8b7e, whose design and flow files equal d0d047c's,
-found every flow stage up to date and ran the sign-off and the rest:
+(runs/rev3-repair.rst), from a clean clone of commit d0d047c into an empty
+build folder. Its three ECO rounds ran again in run rev3-scan (runs/rev3-scan.rst,
+picture runs/rev3-scan.png), from rev3-repair's routed database, with the ECO
+change of commit cc938b0. Each round now keeps a planned scan enable tree net
+out of repair_design when it is over the fanout limit of 8 only by its antenna
+diodes. In rev3-repair the first round had buffered such a net
+(scan_en_tree_352_out: six loads and four diodes), and check-scan-enable failed
+on it. The figures below come from rev3-scan, on the database of commit
+cc938b0. `make signoff` in that clone ran the sign-off, the own checks, the
+hand-off check and the X check:
 
 ```
 SIGNOFF PASS arf: 31 passed; not applicable: rebuilt, levels, faults
@@ -51,31 +55,33 @@ SIGNOFF PASS arf: 31 passed; not applicable: rebuilt, levels, faults
 Every check of the command passed, both modes at both corners among them
 (slack, 39 items), DRC, LVS, antenna and IR, and the mutant bar with the extra
 benches arf_flags_tb and arf_fill_tb (27 of 30 over all modules, 18 of 20 in
-control logic). The own checks and the hand-off check pass but for
-check-scan-enable. Its fault is a fanout buffer that the first ECO round put
-on one planned `scan_en` net, which had six loads and four antenna diodes from
-detailed routing, so ten pins against the fanout limit of 8. The flow's six
-loads a net left room for two diodes.
+control logic). Every own check passes, check-scan-enable among them, and so
+do the hand-off check and the X check. The sign-off record was renewed from
+this database afterwards (commit 465ca4f).
 
-| figure | release 1.3 | revision 3, first layout (rev3-route) | revision 3, relaid (rev3-repair) | revision 3 target |
+| figure | release 1.3 | revision 3, rev3-repair | revision 3, rev3-scan | revision 3 target |
 |---|---|---|---|---|
-| setup slack, slow corner | +0.225 ns | +0.161 ns | +0.175 ns | at least +0.120 ns, met |
-| hold slack, fast corner | +0.050 ns | +0.055 ns | +0.052 ns | met |
-| shift setup slack, slow corner | +1.349 ns | +1.415 ns | +1.031 ns | met |
-| core register skew, slow corner | 0.766 ns | 0.967 ns | 1.226 ns | 0.30 ns, missed (V5) |
-| clock trees, mean insertion difference at slow (check-clock-trees) | 56 ps | 148 ps | 70 ps | within 150 ps |
-| idle, both clocks running | 12.67 mW | 3.90 mW | 3.96 mW | at most 4.0 mW, met |
-| frame average, beats at the tick's start | 16.70 mW | 8.75 mW | 8.84 mW | at most 8.5 mW, missed |
-| frame average, one beat every 60 cycles | 16.77 mW | 8.87 mW | 8.95 mW | at most 8.5 mW, missed |
-| peak, a frame's processing phase | 63.64 mW | 63.50 mW | 63.49 mW | reported |
-| sign-off workload | 55.63 mW, clock 12.93 mW | 54.76 mW, clock 12.70 mW | 54.81 mW, clock 12.86 mW | at most 44.0 mW (missed, V4), clock at most 14.0 mW |
+| setup slack, slow corner | +0.225 ns | +0.175 ns | +0.195 ns | at least +0.120 ns, met |
+| hold slack, fast corner | +0.050 ns | +0.052 ns | +0.053 ns | met |
+| shift setup slack, slow corner | +1.349 ns | +1.031 ns | +1.030 ns | met |
+| core register skew, slow corner | 0.766 ns | 1.226 ns | 1.252 ns | 0.30 ns, missed (V5) |
+| clock trees, mean insertion difference at slow (check-clock-trees) | 56 ps | 70 ps | 70 ps | within 150 ps |
+| check-scan-enable | passed | failed, one ECO buffer on the planned tree | passed | passes |
+| idle, both clocks running | 12.67 mW | 3.96 mW | 3.96 mW | at most 4.0 mW, met |
+| frame average, beats at the tick's start | 16.70 mW | 8.84 mW | 8.84 mW | at most 8.5 mW, missed |
+| frame average, one beat every 60 cycles | 16.77 mW | 8.95 mW | 8.95 mW | at most 8.5 mW, missed |
+| peak, a frame's processing phase | 63.64 mW | 63.49 mW | 63.48 mW | reported |
+| sign-off workload | 55.63 mW, clock 12.93 mW | 54.81 mW, clock 12.86 mW | 54.80 mW, clock 12.85 mW | at most 44.0 mW (missed, V4), clock at most 14.0 mW |
 | registers and SRAMs clocked in idle | 508 | 81, each listed | 81, each listed | each listed with its reason |
 
-`make signoff` ended with `make signoff: FAIL checks power-rate`: check-scan-enable
-above, and `make power-rate`, whose own check that a frame's phases add up to
-the whole frame within 1% fails at 1.49 to 1.54%, in the engine's sequential
-group, as in rev3-route. The power figures are those of its tables, with the
-SRAM clock energy counted by enable state. The frame average misses its target
+The power stage of that `make signoff` stopped at once, because the build
+folder, copied from rev3-repair's, held the power bench's Verilator objects
+made under the other clone's path. `make power-rate` then ran alone on the
+final netlist. Its figures are those of the table, with the SRAM clock energy
+counted by enable state. It failed its own check that a frame's phases add up
+to the whole frame within 1%, at 1.49 to 1.54%, in the engine's sequential
+group, as in rev3-route and rev3-repair. So a whole `make signoff` on this
+database would end with `FAIL power-rate`. The frame average misses its target
 because of the free core branch's trunk, which reaches leaf gates all over the
 die (run rev3-route).
 
@@ -218,13 +224,12 @@ failing case of its unit bench as its reason.
 
 Open, each with its reason:
 
-- Revision 3 (release 2.0) is signed off by the command (run rev3-repair,
-  SIGNOFF PASS) but not released. Open on it: check-scan-enable fails on a
-  fanout buffer that the first ECO round put on a planned `scan_en` net with
-  four router antenna diodes; `make power-rate` fails its 1% phase check
-  (1.5%); the frame average of 8.84 and 8.95 mW misses the 8.5 mW target; the
-  release run has not been run; the hand-off views and integration notes still
-  describe release 1.3.
+- Revision 3 (release 2.0) is signed off by the command (run rev3-scan,
+  SIGNOFF PASS, every own check passing) but not released. Open on it:
+  `make power-rate` fails its 1% phase check (1.5%); the frame average of 8.84
+  and 8.95 mW misses the 8.5 mW target; `make signoff` has not run whole in
+  one go on the rev3-scan database; the release run has not been run; the
+  hand-off views and integration notes still describe release 1.3.
 - Mutants at a release: the extra benches arf_flags_tb and arf_fill_tb bring
   sign-off's mutant bar to 27 of 30 over all modules and 18 of 20 in control
   logic (run rev3-repair), but extra benches don't count at a release, where
