@@ -50,6 +50,13 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# the engine weights an SRAM's clock energy by independent enable duties, so each copy gets the
+# difference between the energy counted from the simulation's enable states and the engine's own
+# clock-pin figure, both on the locked workload of revision 3's final database (run rev3-route)
+[power]
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 2.623
+macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 0.631
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
