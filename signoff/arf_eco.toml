@@ -172,3 +172,15 @@ scheme = "reset"
 from = ["rst_fabric_n"]
 to = ["u_fabric_reset_seen.sync_q[*]_reg"]
 reason = "the core sees a fabric reset through its own two-flop synchronizer on clk_core, reset by the synchronized core reset with the fabric reset pin as its data, before the register file is cleared"
+
+# status flags against the lag and framing rules, from the ports alone
+[[extra_bench]]
+top = "arf_flags_tb"
+files = ["tests/bench/arf_flags_tb.sv"]
+plusargs = ["+case=lag", "+case=framing"]
+
+# zero fills blank their own tick alone, with every ring slot pending during some fill
+[[extra_bench]]
+top = "arf_fill_tb"
+files = ["tests/bench/arf_fill_tb.sv"]
+plusargs = ["+case=steady", "+case=stalls"]
