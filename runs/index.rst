@@ -308,3 +308,13 @@ clock tree they use ideal clocks and placement-estimated wires.
      - 0
      - 947,937
      - not kept
+   * - eco-rehearsal-rev3
+     - cc938b0 database, ECO stage of a00761f
+     - metal-only ECO rehearsed on rev3-scan (a clone on a unit gate's branch and on the free branch, four inverter pairs); ECO sign-off passed 29 checks and failed mutants before the extra benches joined its configuration; mutants and coverage passed after
+     - +0.195
+     - 0.000
+     - +0.053
+     - 0
+     - 0
+     - 947,937
+     - not kept

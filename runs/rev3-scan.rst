@@ -196,4 +196,5 @@ What failed or was not checked
 - ``signoff run --release`` was not run. It would fail the mutant bar, since
   extra benches don't count at a release and the locked bench alone catches
   25 of 30.
-- The ECO rehearsal was not run on this database.
+- The ECO rehearsal ran on this database afterwards, in run
+  eco-rehearsal-rev3.

@@ -14,19 +14,19 @@ arf,synth_cells,41449
 arf,timed_endpoints,33022
 arf,wire_length_um,3.52281e+06
 arf_eco,bench_burst_samples_per_cycle,1
-arf_eco,cell_area_um2,937459
+arf_eco,cell_area_um2,947937
 arf_eco,core_area_um2,3.3471e+06
 arf_eco,die_area_um2,3.50782e+06
-arf_eco,excepted_endpoints,852
+arf_eco,excepted_endpoints,1018
 arf_eco,exceptions,8
-arf_eco,hold_slack_ns,0.050456
+arf_eco,hold_slack_ns,0.052795
 arf_eco,max_delays_ns,8.138
 arf_eco,period_ns,8.138
-arf_eco,power_mw,42.7122
-arf_eco,setup_slack_ns,0.219781
-arf_eco,synth_cells,41310
-arf_eco,timed_endpoints,32796
-arf_eco,wire_length_um,3.46536e+06
+arf_eco,power_mw,54.8027
+arf_eco,setup_slack_ns,0.19485
+arf_eco,synth_cells,41449
+arf_eco,timed_endpoints,33034
+arf_eco,wire_length_um,3.52313e+06
 arf_rev2,bench_burst_samples_per_cycle,1
 arf_rev2,cell_area_um2,937459
 arf_rev2,core_area_um2,3.3471e+06

@@ -74,6 +74,18 @@ this database afterwards (commit 465ca4f).
 | sign-off workload | 55.63 mW, clock 12.93 mW | 54.81 mW, clock 12.86 mW | 54.80 mW, clock 12.85 mW | at most 44.0 mW (missed, V4), clock at most 14.0 mW |
 | registers and SRAMs clocked in idle | 508 | 81, each listed | 81, each listed | each listed with its reason |
 
+The metal-only ECO stage was rehearsed on the rev3-scan database in run
+eco-rehearsal-rev3 (runs/eco-rehearsal-rev3.rst). Its logically neutral
+change list clones a register from a cluster on a unit gate's branch and one
+from a cluster on the free `clk_core` branch, and puts an inverter pair in
+each quarter of the die. It rerouted 32 nets, used no spare diode and changed
+no instance, and the rerouted paths' slack stayed the same. The whole
+`signoff run signoff/arf_eco.toml` on it passed 29 checks, frozen, equiv, DRC
+and LVS among them, with no cell added, removed, resized or moved. It failed
+mutants at 25 of 30, because the ECO configuration still lacked the extra
+benches. With them (commit 8ec2d8d), `--only mutants,coverage` passes at 27 of
+30 and 17 of 20. The whole run was not repeated.
+
 The power stage of that `make signoff` stopped at once, because the build
 folder, copied from rev3-repair's, held the power bench's Verilator objects
 made under the other clone's path. `make power-rate` then ran alone on the
@@ -228,8 +240,10 @@ Open, each with its reason:
   SIGNOFF PASS, every own check passing) but not released. Open on it:
   `make power-rate` fails its 1% phase check (1.5%); the frame average of 8.84
   and 8.95 mW misses the 8.5 mW target; `make signoff` has not run whole in
-  one go on the rev3-scan database; the release run has not been run; the
-  hand-off views and integration notes still describe release 1.3.
+  one go on the rev3-scan database; the ECO sign-off of the rehearsal
+  (eco-rehearsal-rev3) was not repeated whole with the extra benches; the
+  release run has not been run; the hand-off views and integration notes still
+  describe release 1.3.
 - Mutants at a release: the extra benches arf_flags_tb and arf_fill_tb bring
   sign-off's mutant bar to 27 of 30 over all modules and 18 of 20 in control
   logic (run rev3-repair), but extra benches don't count at a release, where
