@@ -74,6 +74,17 @@ this database afterwards (commit 465ca4f).
 | sign-off workload | 55.63 mW, clock 12.93 mW | 54.81 mW, clock 12.86 mW | 54.80 mW, clock 12.85 mW | at most 44.0 mW (missed, V4), clock at most 14.0 mW |
 | registers and SRAMs clocked in idle | 508 | 81, each listed | 81, each listed | each listed with its reason |
 
+The power stage of that `make signoff` stopped at once, because the build
+folder, copied from rev3-repair's, held the power bench's Verilator objects
+made under the other clone's path. `make power-rate` then ran alone on the
+final netlist. Its figures are those of the table, with the SRAM clock energy
+counted by enable state. It failed its own check that a frame's phases add up
+to the whole frame within 1%, at 1.49 to 1.54%, in the engine's sequential
+group, as in rev3-route and rev3-repair. So a whole `make signoff` on this
+database would end with `FAIL power-rate`. The frame average misses its target
+because of the free core branch's trunk, which reaches leaf gates all over the
+die (run rev3-route).
+
 The metal-only ECO stage was rehearsed on the rev3-scan database in run
 eco-rehearsal-rev3 (runs/eco-rehearsal-rev3.rst). Its logically neutral
 change list clones a register from a cluster on a unit gate's branch and one
@@ -85,17 +96,6 @@ and LVS among them, with no cell added, removed, resized or moved. It failed
 mutants at 25 of 30, because the ECO configuration still lacked the extra
 benches. With them (commit 8ec2d8d), `--only mutants,coverage` passes at 27 of
 30 and 17 of 20. The whole run was not repeated.
-
-The power stage of that `make signoff` stopped at once, because the build
-folder, copied from rev3-repair's, held the power bench's Verilator objects
-made under the other clone's path. `make power-rate` then ran alone on the
-final netlist. Its figures are those of the table, with the SRAM clock energy
-counted by enable state. It failed its own check that a frame's phases add up
-to the whole frame within 1%, at 1.49 to 1.54%, in the engine's sequential
-group, as in rev3-route and rev3-repair. So a whole `make signoff` on this
-database would end with `FAIL power-rate`. The frame average misses its target
-because of the free core branch's trunk, which reaches leaf gates all over the
-die (run rev3-route).
 
 The rest of this README describes release 1.3 unless it says otherwise.
 
